@@ -1,0 +1,326 @@
+Grus-FME design plan
+====================
+
+Grus-FME is an L2 feature-matching engine in ASAP7 at 800 MHz. Eight
+identical hardened match tiles sit in two columns of four on either side of a
+north-south spine. Each tile holds two distance lanes, its own bank of the
+candidate store and the SRAMs that feed its lanes. The spine holds the
+crossbar through which any lane reads any bank, the interface logic in a band
+along the north edge, and the image signal processor's through-bus. What is
+seen at the ports is in the interface specification; this page gives the
+structure behind it.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - top level
+     - ``fme_top``
+   * - hardened tile
+     - ``fme_tile``, instances ``u_tile_0`` to ``u_tile_7``
+   * - core clock and reset
+     - ``clk`` (1.25 ns), ``rst_n``
+   * - APB clock and reset
+     - ``pclk`` (10 ns), ``preset_n``
+   * - modes
+     - ``func``, and ``shift`` (scan shift, both clocks at 10 ns)
+   * - lanes per tile
+     - ``LANES`` in ``fme_pkg``, planned at 2
+
+Tiles 0 to 3 form the west column from north to south and tiles 4 to 7 the
+east column, so tile ``t`` sits in row ``t % 4``. Tile ``t`` holds bank ``t``,
+the candidates with index bits ``[8:6]`` equal to ``t``.
+
+Tile ports
+----------
+
+Every tile port is registered inside the tile at its boundary, so that one
+set of port budgets holds in all eight placements. All signal pins sit on the
+edge that faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``xi_req_valid``
+     - out
+     - 1
+     - crossbar read request
+   * - ``xi_req_lane``
+     - out
+     - 1
+     - requesting lane
+   * - ``xi_req_bank``
+     - out
+     - 3
+     - bank read
+   * - ``xi_req_addr``
+     - out
+     - 10
+     - ``{slot[5:0], word[3:0]}``
+   * - ``xi_credit``
+     - in
+     - ``LANES``
+     - one pulse per request that leaves the lane's centre queue
+   * - ``xi_rsp_valid``, ``xi_rsp_lane``, ``xi_rsp_data``
+     - in
+     - 1, 1, 128
+     - read data returned to a lane
+   * - ``xt_req_valid``, ``xt_req_addr``
+     - in
+     - 1, 10
+     - read of this tile's bank
+   * - ``xt_rsp_data``
+     - out
+     - 128
+     - bank read data, four cycles after the request at the tile's input
+       flop... see the crossbar table
+   * - ``xt_hold``
+     - out
+     - 1
+     - a store write has waited 8 cycles; the arbiter grants nothing to this
+       bank for one cycle
+   * - ``wr_valid``, ``wr_kind``, ``wr_addr``, ``wr_data``
+     - in
+     - 1, 2, 10, 128
+     - write bus from the spine
+   * - ``wr_credit``
+     - out
+     - 2
+     - bit 0 returns one query-pool credit, bit 1 one store-pool credit
+   * - ``rs_valid``, ``rs_last``, ``rs_data``
+     - out
+     - 1, 1, 64
+     - result beats to the row station
+   * - ``rs_credit``
+     - in
+     - 1
+     - one pulse per result beat that leaves the row station's buffer
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock; synchronous reset from the top's synchronizer
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - the tile's scan chains
+
+The tile needs no identity input: the spine addresses it by position.
+
+Write bus
+~~~~~~~~~
+
+The spine writes a tile over ``wr_*``, one beat a cycle at most. A tile keeps
+two buffers, four entries each: the query pool (kinds 1 to 3) and the store
+pool (kind 0). The north station holds a credit counter for each pool of each
+tile, starting at 4, and sends a beat only against a credit. The tile returns
+a credit on ``wr_credit[0]`` or ``wr_credit[1]`` as an entry of that pool is
+freed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``wr_kind``
+     - Name
+     - ``wr_addr``
+     - ``wr_data``
+   * - 0
+     - store word
+     - ``{slot[5:0], word[3:0]}``
+     - descriptor word
+   * - 1
+     - query word
+     - ``[3:0]`` word
+     - query descriptor word
+   * - 2
+     - candidates
+     - ``[4:0]`` candidate beat number ``j`` (0 to 31)
+     - eight 16-bit entries; bits ``[8:0]`` of each are the index
+   * - 3
+     - control
+     - ``[0]`` 0 commit, 1 discard
+     - commit: ``[15:0]`` tag, ``[24:16]`` count (1 to 256), ``[32]``
+       ``ABORT_EN``
+
+A query reaches a tile as query words 0 to 15, its candidate beats, and a
+commit. The tile writes them into its free query buffer; the commit makes the
+query runnable. A discard frees the buffer again (the packet turned out
+malformed). Store word ``w`` of slot ``s`` goes to bank SRAM ``w[1:0]`` at row
+``{s, w[3:2]}``.
+
+Results
+~~~~~~~
+
+A tile sends a query's result as two beats on ``rs_*`` against credits. The
+row station holds a two-beat buffer for each of its tiles and returns a credit
+on ``rs_credit`` as each beat leaves it, so every beat transfers exactly once
+whatever the back-pressure. The tile's credit counter starts at 2.
+
+Result beat 0 and 1 carry the fields of the result packet of the interface
+specification, except that the tag is the one from the commit and the error
+bits are zero. Error and empty results are made by the north station.
+
+Data formats and arithmetic
+---------------------------
+
+The arithmetic is given in the interface specification. Within a bank, word
+``w`` of slot ``s`` lives in SRAM ``w[1:0]`` at row ``{s, w[3:2]}``, so the
+words of one descriptor rotate over the four SRAMs.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Content
+   * - lane (x ``LANES``)
+     - query SRAM ``fakeregfile_64x64`` (1R1W, two 32-word buffers), response
+       buffer of 10 words, BF16 subtract, square, adder tree, two interleaved
+       FP32 accumulators on a two-stage adder, segment combine, checkpoint
+       compare
+   * - scheduler
+     - reads the candidate queue, prefetches the next candidate for each lane,
+       issues one crossbar request per cycle, counts queue credits and
+       response-buffer space, cancels the unissued words of an aborted
+       candidate
+   * - candidate queue
+     - ``fakeram7_256x32``, 256 entries of two indices; entries 0 to 127 serve
+       query buffer 0 and 128 to 255 query buffer 1
+   * - tracker
+     - two sets (one per query buffer) of best and second-best (distance,
+       index), two updates per cycle
+   * - bank
+     - four ``fakeram_256x128``, read by the crossbar target port, written
+       from the write bus
+   * - write-bus unit
+     - query words into every lane's query SRAM, candidates into the queue,
+       store words into the bank
+   * - result unit
+     - two 64-bit result beats per query
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - L0
+     - query word (64 bits) from the query SRAM, candidate half-word from the
+       response buffer
+   * - L1
+     - four BF16 subtractions with rounding
+   * - L2
+     - four squares
+   * - L3
+     - ``s0 + s1``, ``s2 + s3``
+   * - L4
+     - beat sum
+   * - L5, L6
+     - accumulate into the accumulator of the beat's parity (two-stage adder,
+       loop of two cycles)
+   * - C0 to C3
+     - segment combine and running-total add, once per segment
+   * - C4
+     - compare with the second-best, registered abort
+
+A valid bit and the candidate's tag travel with each beat from L0 to C4. The
+tag is the lane, a 2-bit sequence number and the query buffer. An abort names
+its candidate, so the scheduler cancels only that candidate's unissued words
+and the lane drops only that candidate's beats. A lane compares against the
+tracker set of its candidate's query buffer.
+
+Every candidate retires exactly once: at its final compare, or, if it was
+abandoned, once all its issued words have returned and been dropped. A query's
+result is read out, and its tracker set cleared, when the number of retired
+candidates equals the query's count.
+
+Crossbar
+--------
+
+The crossbar sits in the spine at the die's centre, between tile rows 1 and
+2. Each lane has a four-entry request queue at the centre, returned by
+``xi_credit``. One arbiter per bank grants one request per cycle, round robin,
+and each tile receives at most one grant per cycle. After a grant the path has
+a fixed length, so each lane's responses return in its request order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0
+     - tile initiator output flop (``xi_req_*``)
+   * - 1
+     - centre request queue
+   * - 2
+     - granted request, steered to the target
+   * - 3
+     - target tile input flop (``xt_req_*``)
+   * - 4
+     - SRAM samples the address
+   * - 5
+     - target tile output flop (``xt_rsp_data``, after the 4:1 bank mux)
+   * - 6
+     - centre data register
+   * - 7
+     - centre switch output (8:1 by the delayed grant)
+   * - 8
+     - initiator tile input flop (``xi_rsp_*``)
+   * - 9
+     - lane data register
+
+Every bank, the own tile's included, takes the same path, so an uncontended
+read returns in 9 cycles for all eight banks. A store write waits for its
+SRAM while reads use it. After 8 cycles of waiting the tile raises
+``xt_hold``, and the arbiter grants nothing to that bank for one cycle.
+
+Spine
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Station
+     - Content
+   * - north band
+     - query dispatch, store loader, write-bus driver, result collector, APB
+       and configuration registers, reset synchronizers, through-bus stage 1
+   * - row stations 0 to 3
+     - write-bus register slice and tile select, result buffers and merge for
+       the row's two tiles and the rows below
+   * - centre
+     - crossbar, through-bus stage 2
+   * - south
+     - through-bus stage 3, scan ports
+
+Dispatch reserves, at a query's header, a tile with a free query buffer
+(round robin over the tiles), then streams the packet's beats to it through a
+short buffer as the tile's credits allow. The last beat commits the query, or
+discards it if the packet is malformed. A count of 0, or over 256, reserves no
+tile, and the north station makes the result itself. The north station counts
+each tile's free query buffers, two at reset, down at dispatch and up when the
+query's last result beat reaches the collector.
+
+The write bus runs down the spine through the four row stations, one register
+slice each, and each station presents it to its two tiles with a per-tile
+valid. Results run north through the row stations, each merging its two
+tiles with the rows below, in turn, whole packets at a time.
+
+The through-bus has exactly three flops per bit: stage 1 near the north edge,
+stage 2 at the centre and stage 3 near the south edge. It has no reset. The
+data registers load only when ``valid`` is set, behind a clock gate.
