@@ -275,8 +275,9 @@ Ordering
      - a query sees every load accepted before its header beat and none
        accepted after; the two streams are never accepted in the same cycle
    * - a query header and a load header, both waiting
-     - the load goes first; no query header is accepted while ``ld_tvalid``
-       is high
+     - the load goes first; from the cycle after ``ld_tvalid`` rises, no
+       query header is accepted until the load's ``tlast`` beat has been
+       accepted
    * - two loads of one index
      - the later load's words replace the earlier's
    * - results of several queries
@@ -289,7 +290,8 @@ Ordering
        after the write may use either value
 
 A load header is accepted only when no query is in flight: every query
-accepted before it has delivered its result. While a load waits, query headers
+accepted before it has finished in its tile (its result has reached the
+result collector, and it leaves on ``res`` as back-pressure allows). While a load waits, query headers
 are refused, so the queries in flight drain and the load then proceeds. A
 query packet that has started continues to its ``tlast``.
 

@@ -80,8 +80,8 @@ edge that faces the spine.
    * - ``xt_rsp_data``
      - out
      - 128
-     - bank read data, four cycles after the request at the tile's input
-       flop... see the crossbar table
+     - bank read data, two cycles after the request at the tile's input
+       flop (edges 3 to 5 of the crossbar table)
    * - ``xt_hold``
      - out
      - 1
