@@ -1,0 +1,133 @@
+# Grus-FME implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+VT_ORDER := LVT RVT SLVT
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+CLOCK_PERIOD_PS := 1250
+ABC_DRIVER := BUFx2_ASAP7_75t_L
+ABC_LOAD_FF := 3.898
+
+export FLOW_HOME PLATFORM_DIR THREADS VT_ORDER DONT_USE CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF
+export TMPDIR := /tmp
+
+YOSYS := yosys
+OPENROAD := openroad -no_init -exit
+OPENROAD_PYTHON := openroad -python -exit
+PYTHON := python3
+
+RTL_FILES := rtl/fme_pkg.sv $(filter-out rtl/fme_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+LOAD_FILES := flow/load.tcl flow/checks.tcl
+
+.PHONY: all clean FORCE
+all: tile-place top-place
+
+FORCE:
+
+# A stage reruns when the hash of its inputs changes: its stamp is rewritten
+# only then, so file dates alone never start it.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Time and peak memory of each stage go to its log folder.
+define run
+	@mkdir -p $(@D)/logs $(@D)/reports
+	/usr/bin/time -f '%e s, %M kB peak' -o $(@D)/logs/$(1).time $(2) 2>&1 | tee $(@D)/logs/$(1).log
+	@echo "$(1): $$(cat $(@D)/logs/$(1).time)"
+endef
+
+# Stages of one level; $(1) is the level, $(2) its short name.
+define level
+$(1)_BUILD := build/$(1)
+$(1)_CONFIG := flow/config/$(1).mk
+
+$$($(1)_BUILD)/stamps/synth: $$(RTL_FILES) flow/synth.tcl flow/clkgate_map.v $$($(1)_CONFIG) $$($(1)_BLOCK_LIBS) FORCE
+	$$(call stamp,$$(VT_ORDER) $$(DONT_USE) $$(CLOCK_PERIOD_PS))
+$$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/stamps/synth
+	$$(call run,1_synth,$$(YOSYS) -c flow/synth.tcl)
+
+$$($(1)_BUILD)/stamps/floorplan: $$($(1)_BUILD)/1_synth.v $$(LOAD_FILES) flow/link.tcl flow/floorplan.py flow/macros.py flow/pins.py $$(wildcard constraints/$(1)/*.sdc) $$($(1)_CONFIG) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_SLOW_LIBS) FORCE
+	$$(call stamp,$$(THREADS))
+$$($(1)_BUILD)/2_floorplan.odb: $$($(1)_BUILD)/stamps/floorplan
+	$$(call run,2_1_link,$$(OPENROAD) flow/link.tcl)
+	$$(call run,2_2_floorplan,$$(OPENROAD_PYTHON) flow/floorplan.py)
+
+$$($(1)_BUILD)/stamps/pdn: $$($(1)_BUILD)/2_floorplan.odb $$(LOAD_FILES) flow/pdn.tcl flow/pdn/$(1).tcl FORCE
+	$$(call stamp,$$(THREADS))
+$$($(1)_BUILD)/3_pdn.odb: $$($(1)_BUILD)/stamps/pdn
+	$$(call run,3_pdn,$$(OPENROAD) flow/pdn.tcl)
+
+$$($(1)_BUILD)/stamps/gpl: $$($(1)_BUILD)/3_pdn.odb $$(LOAD_FILES) flow/gpl.tcl $$($(1)_CONFIG) FORCE
+	$$(call stamp,$$(THREADS))
+$$($(1)_BUILD)/4_gpl.odb: $$($(1)_BUILD)/stamps/gpl
+	$$(call run,4_gpl,$$(OPENROAD) flow/gpl.tcl)
+
+$$($(1)_BUILD)/stamps/place: $$($(1)_BUILD)/4_gpl.odb $$(LOAD_FILES) flow/place.tcl flow/image.tcl FORCE
+	$$(call stamp,$$(THREADS))
+$$($(1)_BUILD)/5_place.odb: $$($(1)_BUILD)/stamps/place
+	$$(call run,5_place,$$(OPENROAD) flow/place.tcl)
+
+$$($(1)_BUILD)/stamps/check: $$($(1)_BUILD)/5_place.odb $$($(1)_BUILD)/2_floorplan.odb scripts/check_floorplan.py $$($(1)_CONFIG) FORCE
+	$$(call stamp,)
+$$($(1)_BUILD)/check.ok: $$($(1)_BUILD)/stamps/check
+	$$(call run,check,$$(OPENROAD_PYTHON) scripts/check_floorplan.py)
+	@touch $$@
+
+$(2)-synth: $$($(1)_BUILD)/1_synth.v
+$(2)-floorplan: $$($(1)_BUILD)/2_floorplan.odb
+$(2)-pdn: $$($(1)_BUILD)/3_pdn.odb
+$(2)-gpl: $$($(1)_BUILD)/4_gpl.odb
+$(2)-place: $$($(1)_BUILD)/5_place.odb
+$(2)-check: $$($(1)_BUILD)/check.ok
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-gpl $(2)-place $(2)-check
+
+build/$(1)/%: export DESIGN = $(1)
+build/$(1)/%: export BUILD_DIR = build/$(1)
+build/$(1)/%: export OUT_DIR = build/$(1)
+build/$(1)/%: export FLOW_SDC = constraints/$(1)/flow.sdc
+build/$(1)/%: export RTL_FILES := $$(RTL_FILES)
+$$(foreach name,$$(SETTINGS),$$(eval build/$(1)/%: export $$(name) = $$($(1)_$$(name))))
+endef
+
+# level settings, each copied under the level's prefix
+SETTINGS := BLOCKS BLOCK_LIBS BLOCK_LEFS MACROS CORE_UTILIZATION ASPECT_RATIO PIN_LAYER SUPPLY_PIN_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SPINE_WIDTH TILE_CHANNEL NORTH_BAND
+$(foreach name,$(SETTINGS),$(eval $(name) :=))
+include flow/config/fme_tile.mk
+$(foreach name,$(SETTINGS),$(eval fme_tile_$(name) := $($(name))))
+$(foreach name,$(SETTINGS),$(eval $(name) :=))
+include flow/config/fme_top.mk
+$(foreach name,$(SETTINGS),$(eval fme_top_$(name) := $($(name))))
+$(foreach name,$(SETTINGS),$(eval $(name) :=))
+fme_top_BLOCK_SLOW_LIBS := build/fme_tile/fme_tile_slow.lib
+
+$(eval $(call level,fme_tile,tile))
+$(eval $(call level,fme_top,top))
+
+# tile abstract, one corner a session
+TILE_VIEWS := build/fme_tile/fme_tile.lef $(foreach corner,slow fast typical,build/fme_tile/fme_tile_$(corner).lib)
+
+build/fme_tile/stamps/abstract: build/fme_tile/5_place.odb flow/abstract.tcl constraints/fme_tile/abstract.sdc $(LOAD_FILES) FORCE
+	$(call stamp,$(THREADS))
+$(TILE_VIEWS) &: build/fme_tile/stamps/abstract
+	$(call run,6_abstract_slow,env CORNER=slow $(OPENROAD) flow/abstract.tcl)
+	$(call run,6_abstract_fast,env CORNER=fast $(OPENROAD) flow/abstract.tcl)
+	$(call run,6_abstract_typical,env CORNER=typical $(OPENROAD) flow/abstract.tcl)
+
+tile-abstract: $(TILE_VIEWS)
+.PHONY: tile-abstract
+
+# The top reads the tile through its abstract.
+build/fme_top/stamps/synth: build/fme_tile/fme_tile_typical.lib
+build/fme_top/stamps/floorplan: build/fme_tile/fme_tile.lef build/fme_tile/fme_tile_slow.lib
+
+clean:
+	rm -rf build/fme_tile build/fme_top

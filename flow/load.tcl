@@ -1,0 +1,64 @@
+# Libraries, design and constraints for an openroad session of the flow
+
+set_thread_count $::env(THREADS)
+
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+
+# physical views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(VT_ORDER) {
+  set tag [string map {LVT L RVT R SLVT SL} $vt]
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
+foreach lef $::env(BLOCK_LEFS) {
+  read_lef $lef
+}
+
+source $platform/liberty_suppressions.tcl
+
+# timing views at the slow corner
+proc read_slow_libraries {} {
+  set lib_dir $::lib_dir
+  foreach vt $::env(VT_ORDER) {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz] 0]
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  }
+  foreach macro $::env(MACROS) {
+    read_liberty $lib_dir/$macro.lib
+  }
+  foreach block $::env(BLOCKS) {
+    read_liberty build/$block/${block}_slow.lib
+  }
+}
+read_slow_libraries
+
+source flow/checks.tcl
+
+# Settings that need a linked design
+proc design_settings {} {
+  # The platform bars x1p and xp cells to ease congestion, and DFFHQx4 has no scan twin.
+  set_dont_use $::env(DONT_USE)
+
+  source $::platform/setRC.tcl
+  # M8 and M9 have no resistance in the platform, so they get the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+  # Clock wires are estimated on M5 (19 ohm/um) instead of the platform's 51 ohm/um.
+  set_wire_rc -clock -layer M5
+}
+
+proc load_database {odb} {
+  read_db $odb
+  design_settings
+  strict_sdc_names
+  read_sdc $::env(FLOW_SDC)
+  relaxed_sdc_names
+}

@@ -1,0 +1,132 @@
+"""Macro and tile placement, with the keep-outs around them."""
+
+import os
+import re
+
+import odb
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.270
+# Tiles sit on a multiple of 2.16 um, so that their M4 pins land on the
+# top's M4 tracks (0.048 um pitch) and their outline on the rows.
+TILE_Y_GRID = 2.16
+BANK_CHANNEL = 10.0
+# Cells may fill at most this share of a channel, so that the SRAM wires can
+# leave on M3 and M5 and the hold buffers find room.
+CHANNEL_DENSITY = 0.5
+
+
+def primary_vt_tag():
+    first = os.environ["VT_ORDER"].split()[0]
+    return {"LVT": "L", "RVT": "R", "SLVT": "SL"}[first]
+
+
+def find_master(block, name):
+    for lib in block.getDb().getLibs():
+        master = lib.findMaster(name)
+        if master:
+            return master
+    raise SystemExit(f"macros: no master {name}")
+
+
+def instances_of(block, master_name, pattern, count):
+    """Instances of one master, ordered by the index that pattern captures."""
+    found = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() != master_name:
+            continue
+        match = re.search(pattern, inst.getName())
+        if not match:
+            raise SystemExit(f"macros: {inst.getName()} does not match {pattern}")
+        found[int(match.group(1))] = inst
+    if sorted(found) != list(range(count)):
+        raise SystemExit(f"macros: expected {count} of {master_name}, found {sorted(found)}")
+    return [found[index] for index in range(count)]
+
+
+def snap(value, origin, grid, up=True):
+    steps = (value - origin) / grid
+    steps = int(steps + (1 - 1e-9)) if up else int(steps + 1e-9)
+    return origin + steps * grid
+
+
+def place(block, inst, x, y, orient):
+    dbu = block.getDbUnitsPerMicron()
+    inst.setOrient(orient)
+    inst.setLocation(round(x * dbu), round(y * dbu))
+    inst.setPlacementStatus("FIRM")
+    master = inst.getMaster()
+    print(f"macros: {inst.getName()} {master.getName()} at "
+          f"({x:.3f}, {y:.3f}) {orient}")
+
+
+def channel_blockage(block, x0, y0, x1, y1):
+    dbu = block.getDbUnitsPerMicron()
+    blockage = odb.dbBlockage_create(block, round(x0 * dbu), round(y0 * dbu),
+                                     round(x1 * dbu), round(y1 * dbu))
+    blockage.setMaxDensity(CHANNEL_DENSITY * 100)
+    return blockage
+
+
+def place_tile(block):
+    """Bank row along the north edge, query SRAMs and queue on the south edge.
+
+    Every kit SRAM has its pins on the west edge of its LEF, so MY turns
+    them east: each bank faces the channel east of it, and the last one the
+    open core, where the bank mux and the crossbar target port sit.
+    """
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    x0, y0 = core.xMin() / dbu, core.yMin() / dbu
+    x1, y1 = core.xMax() / dbu, core.yMax() / dbu
+
+    # bank row
+    banks = instances_of(block, "fakeram_256x128", r"g_sram\[(\d)\]", 4)
+    bank_width = banks[0].getMaster().getWidth() / dbu
+    bank_height = banks[0].getMaster().getHeight() / dbu
+    bank_y = y1 - bank_height
+    x = x0
+    for bank in banks:
+        place(block, bank, x, bank_y, "MY")
+        pin_edge = x + bank_width
+        x = snap(pin_edge + BANK_CHANNEL, x0, SITE_WIDTH)
+        channel_blockage(block, pin_edge, bank_y, min(x, x1), y1)
+
+    # query SRAM of each lane, pins east toward its lane
+    lanes = instances_of(block, "fakeregfile_64x64", r"g_lane\[(\d)\]", 2)
+    place(block, lanes[0], x0, y0, "MY")
+    lane_x = snap(x0 + 0.36 * (x1 - x0), x0, SITE_WIDTH)
+    place(block, lanes[1], lane_x, y0, "MY")
+
+    # candidate queue beside the scheduler, which sits by the crossbar pins
+    queue = [inst for inst in block.getInsts()
+             if inst.getMaster().getName() == "fakeram7_256x32"]
+    if len(queue) != 1:
+        raise SystemExit(f"macros: expected one fakeram7_256x32, found {len(queue)}")
+    queue_width = queue[0].getMaster().getWidth() / dbu
+    queue_x = snap(x1 - 0.25 * (x1 - x0) - queue_width, x0, SITE_WIDTH)
+    place(block, queue[0], queue_x, y0, "MY")
+
+
+def place_top(block, spine, channel, north_band):
+    """Tiles 0 to 3 west (R0) north to south, 4 to 7 east (MY)."""
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    die = block.getDieArea()
+    x0, y1 = core.xMin() / dbu, core.yMax() / dbu
+    x1 = core.xMax() / dbu
+    die_y0 = die.yMin() / dbu
+
+    tiles = instances_of(block, "fme_tile", r"u_tile_(\d)$", 8)
+    tile = tiles[0].getMaster()
+    width = tile.getWidth() / dbu
+    height = tile.getHeight() / dbu
+
+    west_x = snap(x0 + channel, x0, SITE_WIDTH)
+    east_x = snap(x1 - channel - width, x0, SITE_WIDTH, up=False)
+    for row in range(4):
+        top = y1 - north_band - row * (height + channel)
+        y = snap(top - height, die_y0, TILE_Y_GRID, up=False)
+        place(block, tiles[row], west_x, y, "R0")
+        place(block, tiles[row + 4], east_x, y, "MY")
+    print(f"macros: spine from {west_x + width:.3f} to {east_x:.3f} um")

@@ -1,0 +1,530 @@
+// Distance lane
+//
+// The lane pairs each returned candidate word with the entry that the
+// scheduler logged at issue, splits it into two beats of four dimensions and
+// runs every beat through subtract, square, beat sum and the two interleaved
+// accumulators, with the query beat read from its own query SRAM. Every eight
+// beats the segment sum is added to the running total and compared against
+// the second-best distance of the candidate's query buffer. An abort drops the
+// candidate's beats in the pipeline and its words in the buffer, and the
+// candidate retires once its last issued word has been dropped.
+
+module fme_lane
+  import fme_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             iss_valid,
+  input  logic [2:0]       iss_tag,
+  input  logic [3:0]       iss_word,
+  input  logic [8:0]       iss_index,
+
+  input  logic             rsp_valid,
+  input  logic [127:0]     rsp_data,
+
+  input  logic             qw_valid,
+  input  logic [5:0]       qw_addr,
+  input  logic [63:0]      qw_data,
+
+  input  logic [1:0]       abort_en,
+  input  logic [1:0]       second_valid,
+  input  logic [1:0][31:0] second_dist,
+
+  output logic             word_taken,
+  output logic             abort_valid,
+  output logic [2:0]       abort_tag,
+  output logic             upd_valid,
+  output logic             upd_qbuf,
+  output logic [31:0]      upd_dist,
+  output logic [8:0]       upd_index,
+  output logic             retire_valid,
+  output logic             retire_qbuf
+);
+
+  localparam int WORDS = RSP_BUFFER_WORDS;
+  localparam int SLOT_BITS = $clog2(WORDS);
+
+  typedef logic [SLOT_BITS-1:0] slot_t;
+
+  function automatic slot_t next_slot(slot_t slot);
+    return (slot == slot_t'(WORDS - 1)) ? '0 : slot + 1'b1;
+  endfunction
+
+  // Pipeline kill, driven by the registered abort
+  function automatic logic killed(logic [2:0] tag);
+    return abort_valid && (tag == abort_tag);
+  endfunction
+
+  // Response buffer and issue log
+  logic [2:0]   entry_tag [WORDS];
+  logic [3:0]   entry_word [WORDS];
+  logic [8:0]   entry_index [WORDS];
+  logic [127:0] entry_data [WORDS];
+  logic [WORDS-1:0] entry_busy;
+  logic [WORDS-1:0] entry_full;
+
+  slot_t issue_slot;
+  slot_t response_slot;
+  slot_t head_slot;
+  logic  head_half;
+
+  logic       pending_valid;
+  logic [2:0] pending_tag;
+  logic [1:0] pending_age;
+
+  logic       head_ready;
+  logic       head_dropped;
+  logic       take_beat;
+  logic       pop;
+  logic [2:0] head_tag;
+  logic [3:0] head_word;
+
+  assign head_tag = entry_tag[head_slot];
+  assign head_word = entry_word[head_slot];
+  assign head_ready = entry_full[head_slot];
+  assign head_dropped = pending_valid && (head_tag == pending_tag);
+  assign take_beat = head_ready && !head_dropped;
+  assign pop = head_ready && (head_dropped || head_half);
+
+  always_ff @(posedge clk) begin
+    if (iss_valid) begin
+      entry_tag[issue_slot] <= iss_tag;
+      entry_word[issue_slot] <= iss_word;
+      entry_index[issue_slot] <= iss_index;
+    end
+    if (rsp_valid) begin
+      entry_data[response_slot] <= rsp_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_busy <= '0;
+      entry_full <= '0;
+      issue_slot <= '0;
+      response_slot <= '0;
+      head_slot <= '0;
+      head_half <= 1'b0;
+      word_taken <= 1'b0;
+    end else begin
+      if (iss_valid) begin
+        entry_busy[issue_slot] <= 1'b1;
+        issue_slot <= next_slot(issue_slot);
+      end
+      if (rsp_valid) begin
+        entry_full[response_slot] <= 1'b1;
+        response_slot <= next_slot(response_slot);
+      end
+      if (pop) begin
+        entry_busy[head_slot] <= 1'b0;
+        entry_full[head_slot] <= 1'b0;
+        head_slot <= next_slot(head_slot);
+        head_half <= 1'b0;
+      end else if (take_beat) begin
+        head_half <= 1'b1;
+      end
+      word_taken <= pop;
+    end
+  end
+
+  // Query SRAM
+  logic [63:0] query_beat;
+
+  fme_rf_64x64 u_query (
+    .clk     (clk),
+    .wr_en   (qw_valid),
+    .wr_addr (qw_addr),
+    .wr_data (qw_data),
+    .rd_en   (take_beat),
+    .rd_addr ({head_tag[2], head_word, head_half}),
+    .rd_data (query_beat)
+  );
+
+  // Index of the candidate whose last beat entered most recently. The next
+  // last beat follows at least 31 cycles later, well after this one has left
+  // the final compare.
+  logic [8:0] last_index;
+
+  always_ff @(posedge clk) begin
+    if (take_beat && (&head_word) && head_half) begin
+      last_index <= entry_index[head_slot];
+    end
+  end
+
+  // L0: beat select
+  logic        l0_valid;
+  logic [2:0]  l0_tag;
+  logic [4:0]  l0_beat;
+  slot_t       l0_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l0_valid <= 1'b0;
+    end else begin
+      l0_valid <= take_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l0_tag <= head_tag;
+    l0_beat <= {head_word, head_half};
+    l0_slot <= head_slot;
+  end
+
+  // L1: candidate half-word and query beat
+  logic        l1_valid;
+  logic [2:0]  l1_tag;
+  logic [4:0]  l1_beat;
+  logic [63:0] l1_query;
+  logic [63:0] l1_candidate;
+  logic [127:0] l0_word;
+
+  assign l0_word = entry_data[l0_slot];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l1_valid <= 1'b0;
+    end else begin
+      l1_valid <= l0_valid && !killed(l0_tag);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l1_tag <= l0_tag;
+    l1_beat <= l0_beat;
+    l1_query <= query_beat;
+    l1_candidate <= l0_beat[0] ? l0_word[127:64] : l0_word[63:0];
+  end
+
+  // L1: differences
+  logic        l2_valid;
+  logic [2:0]  l2_tag;
+  logic [4:0]  l2_beat;
+  logic [15:0] l1_difference [4];
+  logic [15:0] l2_difference [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_sub
+    fme_bf16_sub u_sub (
+      .minuend    (l1_query[16*k +: 16]),
+      .subtrahend (l1_candidate[16*k +: 16]),
+      .difference (l1_difference[k])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2_valid <= 1'b0;
+    end else begin
+      l2_valid <= l1_valid && !killed(l1_tag);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l2_tag <= l1_tag;
+    l2_beat <= l1_beat;
+    l2_difference <= l1_difference;
+  end
+
+  // L2: squares
+  logic        l3_valid;
+  logic [2:0]  l3_tag;
+  logic [4:0]  l3_beat;
+  logic [31:0] l2_square [4];
+  logic [31:0] l3_square [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_square
+    fme_bf16_square u_square (
+      .value  (l2_difference[k]),
+      .square (l2_square[k])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l3_valid <= 1'b0;
+    end else begin
+      l3_valid <= l2_valid && !killed(l2_tag);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l3_tag <= l2_tag;
+    l3_beat <= l2_beat;
+    l3_square <= l2_square;
+  end
+
+  // L3: pair sums
+  logic        l4_valid;
+  logic [2:0]  l4_tag;
+  logic [4:0]  l4_beat;
+  logic [31:0] l3_pair [2];
+  logic [31:0] l4_pair [2];
+
+  for (genvar k = 0; k < 2; k++) begin : g_pair
+    fme_fp32_add #(.STAGES(1)) u_pair (
+      .clk    (clk),
+      .augend (l3_square[2*k]),
+      .addend (l3_square[2*k+1]),
+      .sum    (l3_pair[k])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l4_valid <= 1'b0;
+    end else begin
+      l4_valid <= l3_valid && !killed(l3_tag);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l4_tag <= l3_tag;
+    l4_beat <= l3_beat;
+    l4_pair <= l3_pair;
+  end
+
+  // L4: beat sum
+  logic        l5_valid;
+  logic [2:0]  l5_tag;
+  logic [4:0]  l5_beat;
+  logic [31:0] l4_beat_sum;
+  logic [31:0] l5_beat_sum;
+
+  fme_fp32_add #(.STAGES(1)) u_beat (
+    .clk    (clk),
+    .augend (l4_pair[0]),
+    .addend (l4_pair[1]),
+    .sum    (l4_beat_sum)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l5_valid <= 1'b0;
+    end else begin
+      l5_valid <= l4_valid && !killed(l4_tag);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l5_tag <= l4_tag;
+    l5_beat <= l4_beat;
+    l5_beat_sum <= l4_beat_sum;
+  end
+
+  // L5 and L6: accumulate by beat parity
+  logic        l6_valid;
+  logic [2:0]  l6_tag;
+  logic [4:0]  l6_beat;
+  logic [31:0] acc_even;
+  logic [31:0] acc_odd;
+  logic [31:0] acc_operand;
+  logic [31:0] acc_sum;
+
+  always_comb begin
+    if (l5_beat[2:1] == 2'd0) begin
+      acc_operand = 32'd0;
+    end else if (l5_beat[0]) begin
+      acc_operand = acc_odd;
+    end else begin
+      acc_operand = acc_even;
+    end
+  end
+
+  fme_fp32_add #(.STAGES(2)) u_accumulate (
+    .clk    (clk),
+    .augend (acc_operand),
+    .addend (l5_beat_sum),
+    .sum    (acc_sum)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l6_valid <= 1'b0;
+    end else begin
+      l6_valid <= l5_valid && !killed(l5_tag);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l6_tag <= l5_tag;
+    l6_beat <= l5_beat;
+    if (l6_valid && !l6_beat[0]) begin
+      acc_even <= acc_sum;
+    end
+    if (l6_valid && l6_beat[0]) begin
+      acc_odd <= acc_sum;
+    end
+  end
+
+  // C0 and C1: segment sum. The accumulators are read directly, because the
+  // next segment's first even beat writes acc_even one cycle after C0 at the
+  // earliest.
+  logic        c0_valid;
+  logic [2:0]  c0_tag;
+  logic [1:0]  c0_segment;
+  logic        c1_valid;
+  logic [2:0]  c1_tag;
+  logic [1:0]  c1_segment;
+  logic [31:0] c1_segment_sum;
+
+  fme_fp32_add #(.STAGES(2)) u_segment (
+    .clk    (clk),
+    .augend (acc_even),
+    .addend (acc_odd),
+    .sum    (c1_segment_sum)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c0_valid <= 1'b0;
+      c1_valid <= 1'b0;
+    end else begin
+      c0_valid <= l6_valid && (&l6_beat[2:0]) && !killed(l6_tag);
+      c1_valid <= c0_valid && !killed(c0_tag);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c0_tag <= l6_tag;
+    c0_segment <= l6_beat[4:3];
+    c1_tag <= c0_tag;
+    c1_segment <= c0_segment;
+  end
+
+  // C2 and C3: running total
+  logic        c2_valid;
+  logic [2:0]  c2_tag;
+  logic [1:0]  c2_segment;
+  logic [31:0] c2_segment_sum;
+  logic        c3_valid;
+  logic [2:0]  c3_tag;
+  logic [1:0]  c3_segment;
+  logic [31:0] c3_total;
+  logic [31:0] total;
+  logic [31:0] total_operand;
+
+  assign total_operand = (c2_segment == 2'd0) ? 32'd0 : total;
+
+  fme_fp32_add #(.STAGES(2)) u_total (
+    .clk    (clk),
+    .augend (total_operand),
+    .addend (c2_segment_sum),
+    .sum    (c3_total)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c2_valid <= 1'b0;
+      c3_valid <= 1'b0;
+    end else begin
+      c2_valid <= c1_valid && !killed(c1_tag);
+      c3_valid <= c2_valid && !killed(c2_tag);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c2_tag <= c1_tag;
+    c2_segment <= c1_segment;
+    c2_segment_sum <= c1_segment_sum;
+    c3_tag <= c2_tag;
+    c3_segment <= c2_segment;
+    if (c3_valid) begin
+      total <= c3_total;
+    end
+  end
+
+  // C4: checkpoint compare
+  logic       c4_valid;
+  logic [2:0] c4_tag;
+  logic [1:0] c4_segment;
+  logic       c4_qbuf;
+  logic       c4_over;
+  logic       abort_next;
+  logic       final_next;
+  logic       pending_retire;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c4_valid <= 1'b0;
+    end else begin
+      c4_valid <= c3_valid && !killed(c3_tag);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c4_tag <= c3_tag;
+    c4_segment <= c3_segment;
+  end
+
+  assign c4_qbuf = c4_tag[2];
+  assign c4_over = (total > second_dist[c4_qbuf]);
+  assign abort_next = c4_valid && (c4_segment != 2'd3) && abort_en[c4_qbuf]
+                      && second_valid[c4_qbuf] && c4_over;
+  assign final_next = c4_valid && (c4_segment == 2'd3);
+
+  // Abandoned candidate. The scheduler can still issue its words in the
+  // abort cycle and the next, so the buffer is searched from the cycle after.
+  logic [WORDS-1:0] pending_match;
+
+  for (genvar i = 0; i < WORDS; i++) begin : g_match
+    assign pending_match[i] = entry_busy[i] && (entry_tag[i] == pending_tag);
+  end
+
+  assign pending_retire = pending_valid && (pending_age == 2'd2) && !(|pending_match)
+                          && !final_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      pending_age <= 2'd0;
+    end else if (abort_next) begin
+      pending_valid <= 1'b1;
+      pending_age <= 2'd0;
+    end else begin
+      if (pending_retire) begin
+        pending_valid <= 1'b0;
+      end
+      if (pending_age != 2'd2) begin
+        pending_age <= pending_age + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (abort_next) begin
+      pending_tag <= c4_tag;
+    end
+  end
+
+  // Outputs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_valid <= 1'b0;
+      upd_valid <= 1'b0;
+      retire_valid <= 1'b0;
+    end else begin
+      abort_valid <= abort_next;
+      upd_valid <= final_next;
+      retire_valid <= final_next || pending_retire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    abort_tag <= c4_tag;
+    upd_qbuf <= c4_qbuf;
+    upd_dist <= total;
+    upd_index <= last_index;
+    retire_qbuf <= final_next ? c4_qbuf : pending_tag[2];
+  end
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(iss_valid && entry_busy[issue_slot]));
+      assert (!(rsp_valid && (entry_full[response_slot] || !entry_busy[response_slot])));
+      assert (!(abort_next && pending_valid));
+    end
+  end
+
+endmodule

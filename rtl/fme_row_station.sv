@@ -1,0 +1,231 @@
+// Row station. It holds the row's write-bus slice, with one valid for each of its
+// tiles (tile ROW on the west, ROW+4 on the east), and passes the bus south. Result
+// beats from its two tiles and from the station below wait in two-beat buffers and
+// go north a whole packet at a time, in turn, over a credit-based link that also
+// carries the source tile. The row's reset is registered here for its tiles.
+
+module fme_row_station
+  import fme_pkg::*;
+#(
+  parameter int ROW = 0
+) (
+  input  logic                  clk,
+  input  logic                  core_rst_n,
+  input  logic                  rst_pin_n,
+  input  logic                  test_mode,
+  output logic                  tile_rst_n,
+
+  // write bus from the north, and its slice
+  input  logic                  bus_in_valid,
+  input  logic [2:0]            bus_in_tile,
+  input  logic [1:0]            bus_in_kind,
+  input  logic [9:0]            bus_in_addr,
+  input  logic [127:0]          bus_in_data,
+  output logic                  bus_out_valid,
+  output logic [2:0]            bus_out_tile,
+  output logic [1:0]            bus_out_kind,
+  output logic [9:0]            bus_out_addr,
+  output logic [127:0]          bus_out_data,
+  output logic                  west_wr_valid,
+  output logic                  east_wr_valid,
+
+  // write-bus credits
+  input  logic [1:0]            west_wr_credit,
+  input  logic [1:0]            east_wr_credit,
+  input  logic [TILES-1:0][1:0] credit_in,
+  output logic [TILES-1:0][1:0] credit_out,
+
+  // results from the row's tiles
+  input  logic                  west_rs_valid,
+  input  logic                  west_rs_last,
+  input  logic [63:0]           west_rs_data,
+  output logic                  west_rs_credit,
+  input  logic                  east_rs_valid,
+  input  logic                  east_rs_last,
+  input  logic [63:0]           east_rs_data,
+  output logic                  east_rs_credit,
+
+  // result link from the station below
+  input  logic                  below_valid,
+  input  logic                  below_last,
+  input  logic [63:0]           below_data,
+  input  logic [2:0]            below_tile,
+  output logic                  below_credit,
+
+  // result link to the north
+  output logic                  up_valid,
+  output logic                  up_last,
+  output logic [63:0]           up_data,
+  output logic [2:0]            up_tile,
+  input  logic                  up_credit
+);
+
+  localparam logic [2:0] WEST_TILE = 3'(ROW);
+  localparam logic [2:0] EAST_TILE = 3'(ROW + 4);
+  localparam int LINK_DEPTH = 2;
+
+  // row reset
+  logic row_rst_n;
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    row_rst_n <= core_rst_n;
+  end
+
+  assign tile_rst_n = test_mode ? rst_pin_n : row_rst_n;
+  assign rst_n = tile_rst_n;
+
+  // write-bus slice
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_out_valid <= 1'b0;
+      west_wr_valid <= 1'b0;
+      east_wr_valid <= 1'b0;
+    end else begin
+      bus_out_valid <= bus_in_valid && bus_in_tile[1:0] > 2'(ROW);
+      west_wr_valid <= bus_in_valid && bus_in_tile == WEST_TILE;
+      east_wr_valid <= bus_in_valid && bus_in_tile == EAST_TILE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_out_tile <= bus_in_tile;
+    bus_out_kind <= bus_in_kind;
+    bus_out_addr <= bus_in_addr;
+    bus_out_data <= bus_in_data;
+  end
+
+  // credits north, one register per station
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_out <= '0;
+    end else begin
+      for (int t = 0; t < TILES; t++) begin
+        if (t == ROW) begin
+          credit_out[t] <= west_wr_credit;
+        end else if (t == ROW + 4) begin
+          credit_out[t] <= east_wr_credit;
+        end else if (t % 4 > ROW) begin
+          credit_out[t] <= credit_in[t];
+        end else begin
+          credit_out[t] <= 2'd0;
+        end
+      end
+    end
+  end
+
+  // result buffers: west, east, below
+  logic [2:0]       pop;
+  logic [2:0][1:0]  count;
+  logic [64:0]      west_head;
+  logic [64:0]      east_head;
+  logic [67:0]      below_head;
+
+  fme_fifo #(
+    .WIDTH(65),
+    .DEPTH(2)
+  ) u_west_buffer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(west_rs_valid),
+    .push_data({west_rs_last, west_rs_data}),
+    .pop(pop[0]),
+    .head(west_head),
+    .count(count[0])
+  );
+
+  fme_fifo #(
+    .WIDTH(65),
+    .DEPTH(2)
+  ) u_east_buffer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(east_rs_valid),
+    .push_data({east_rs_last, east_rs_data}),
+    .pop(pop[1]),
+    .head(east_head),
+    .count(count[1])
+  );
+
+  fme_fifo #(
+    .WIDTH(68),
+    .DEPTH(2)
+  ) u_below_buffer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(below_valid),
+    .push_data({below_tile, below_last, below_data}),
+    .pop(pop[2]),
+    .head(below_head),
+    .count(count[2])
+  );
+
+  // packet selection, round robin after the source served last
+  logic [2:0] packet_ready;
+  logic [2:0] last_served;
+  logic [2:0] first_pick;
+  logic [2:0] pick;
+  logic [2:0] source;
+  logic       busy;
+  logic [1:0] up_credits;
+  logic       send;
+
+  for (genvar s = 0; s < 3; s++) begin : g_ready
+    assign packet_ready[s] = count[s] == 2'd2;
+  end
+
+  always_comb begin
+    case (last_served)
+      3'b001: first_pick = packet_ready[1] ? 3'b010 : packet_ready[2] ? 3'b100
+                         : packet_ready[0] ? 3'b001 : 3'b000;
+      3'b010: first_pick = packet_ready[2] ? 3'b100 : packet_ready[0] ? 3'b001
+                         : packet_ready[1] ? 3'b010 : 3'b000;
+      default: first_pick = packet_ready[0] ? 3'b001 : packet_ready[1] ? 3'b010
+                          : packet_ready[2] ? 3'b100 : 3'b000;
+    endcase
+  end
+
+  assign pick = busy ? source : first_pick;
+  assign send = up_credits != 2'd0 && pick != 3'b000;
+  assign pop = send ? pick : 3'b000;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      source <= 3'b000;
+      last_served <= 3'b100;
+      up_credits <= 2'(LINK_DEPTH);
+      up_valid <= 1'b0;
+      west_rs_credit <= 1'b0;
+      east_rs_credit <= 1'b0;
+      below_credit <= 1'b0;
+    end else begin
+      up_valid <= send;
+      west_rs_credit <= pop[0];
+      east_rs_credit <= pop[1];
+      below_credit <= pop[2];
+      up_credits <= up_credits - 2'(send) + 2'(up_credit);
+      if (send && !busy) begin
+        busy <= 1'b1;
+        source <= first_pick;
+        last_served <= first_pick;
+      end else if (send) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  // link register
+  always_ff @(posedge clk) begin
+    if (pick[2]) begin
+      {up_tile, up_last, up_data} <= below_head;
+    end else if (pick[1]) begin
+      {up_last, up_data} <= east_head;
+      up_tile <= EAST_TILE;
+    end else begin
+      {up_last, up_data} <= west_head;
+      up_tile <= WEST_TILE;
+    end
+  end
+
+endmodule
