@@ -75,6 +75,7 @@ $$($(1)_BUILD)/stamps/place: $$($(1)_BUILD)/4_gpl.odb $$(LOAD_FILES) flow/place.
 	$$(call stamp,$$(THREADS))
 $$($(1)_BUILD)/5_place.odb: $$($(1)_BUILD)/stamps/place
 	$$(call run,5_place,$$(OPENROAD) flow/place.tcl)
+	$$(call run,5_image,env QT_QPA_PLATFORM=offscreen $$(OPENROAD) flow/image.tcl)
 
 $$($(1)_BUILD)/stamps/check: $$($(1)_BUILD)/5_place.odb $$($(1)_BUILD)/2_floorplan.odb scripts/check_floorplan.py $$($(1)_CONFIG) FORCE
 	$$(call stamp,)
@@ -99,7 +100,7 @@ $$(foreach name,$$(SETTINGS),$$(eval build/$(1)/%: export $$(name) = $$($(1)_$$(
 endef
 
 # level settings, each copied under the level's prefix
-SETTINGS := BLOCKS BLOCK_LIBS BLOCK_LEFS MACROS CORE_UTILIZATION ASPECT_RATIO PIN_LAYER SUPPLY_PIN_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SPINE_WIDTH TILE_CHANNEL NORTH_BAND
+SETTINGS := IMAGE_RESOLUTION BLOCKS BLOCK_LIBS BLOCK_LEFS MACROS CORE_UTILIZATION ASPECT_RATIO PIN_LAYER SUPPLY_PIN_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SPINE_WIDTH TILE_CHANNEL NORTH_BAND
 $(foreach name,$(SETTINGS),$(eval $(name) :=))
 include flow/config/fme_tile.mk
 $(foreach name,$(SETTINGS),$(eval fme_tile_$(name) := $($(name))))

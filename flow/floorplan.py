@@ -66,6 +66,12 @@ def top_outline(block, spine, channel, north_band):
     return width, height
 
 
+def run_tcl(design, command):
+    """A Tcl command whose error stops the stage."""
+    if design.evalTclString(f"catch {{{command}}} tcl_message") != "0":
+        raise SystemExit(f"floorplan: {design.evalTclString('set tcl_message')}")
+
+
 def main():
     tech = Tech()
     design = Design(tech)
@@ -86,11 +92,11 @@ def main():
     margin = CORE_MARGIN
     die = (0, 0, width + 2 * margin, height + 2 * margin)
     core = (margin, margin, margin + width, margin + height)
-    design.evalTclString(
+    run_tcl(design,
         "initialize_floorplan -site asap7sc7p5t "
         f"-die_area {{{' '.join(map(str, die))}}} "
         f"-core_area {{{' '.join(map(str, core))}}}")
-    design.evalTclString(f"source {os.environ['PLATFORM_DIR']}/openRoad/make_tracks.tcl")
+    run_tcl(design, f"source {os.environ['PLATFORM_DIR']}/openRoad/make_tracks.tcl")
 
     if level == "fme_tile":
         macros.place_tile(block)
@@ -99,14 +105,21 @@ def main():
         macros.place_top(block, float(os.environ["SPINE_WIDTH"]),
                          float(os.environ["TILE_CHANNEL"]), float(os.environ["NORTH_BAND"]))
         pins.place_top(block, float(os.environ["SPINE_WIDTH"]))
+        macros.spine_groups(block, float(os.environ["SPINE_WIDTH"]),
+                            float(os.environ["TILE_CHANNEL"]), float(os.environ["NORTH_BAND"]))
 
     # taps and endcaps
     tap = f"TAPCELL_ASAP7_75t_{macros.primary_vt_tag()}"
-    design.evalTclString(
+    run_tcl(design,
         f"tapcell -distance 25 -tapcell_master {tap} -endcap_master {tap} "
         f"-halo_width_x {MACRO_HALO} -halo_width_y {MACRO_HALO}")
 
-    design.evalTclString("source flow/checks.tcl; check_macros; check_supplies 0")
+    # supplies
+    run_tcl(design, "add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power")
+    run_tcl(design, "add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground")
+    run_tcl(design, "global_connect")
+
+    run_tcl(design, "source flow/checks.tcl; check_macros; check_supplies 0")
     design.writeDb(f"{build}/2_floorplan.odb")
 
 

@@ -22,23 +22,22 @@ foreach lef $::env(BLOCK_LEFS) {
 
 source $platform/liberty_suppressions.tcl
 
-# timing views at the slow corner
-proc read_slow_libraries {} {
-  set lib_dir $::lib_dir
-  foreach vt $::env(VT_ORDER) {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz] 0]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# timing views of one corner, the slow one unless CORNER names another
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set process [dict get {slow SS fast FF typical TT} $corner]
+foreach vt $::env(VT_ORDER) {
+  foreach group {AO INVBUF OA SIMPLE} {
+    # SIMPLE_RVT_FF has two releases; the older one matches the other groups.
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]] 0]
   }
-  foreach macro $::env(MACROS) {
-    read_liberty $lib_dir/$macro.lib
-  }
-  foreach block $::env(BLOCKS) {
-    read_liberty build/$block/${block}_slow.lib
-  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
 }
-read_slow_libraries
+foreach macro $::env(MACROS) {
+  read_liberty $lib_dir/$macro.lib
+}
+foreach block $::env(BLOCKS) {
+  read_liberty build/$block/${block}_$corner.lib
+}
 
 source flow/checks.tcl
 

@@ -11,9 +11,6 @@ ROW_HEIGHT = 0.270
 # top's M4 tracks (0.048 um pitch) and their outline on the rows.
 TILE_Y_GRID = 2.16
 BANK_CHANNEL = 10.0
-# Cells may fill at most this share of a channel, so that the SRAM wires can
-# leave on M3 and M5 and the hold buffers find room.
-CHANNEL_DENSITY = 0.5
 
 
 def primary_vt_tag():
@@ -35,7 +32,7 @@ def instances_of(block, master_name, pattern, count):
     for inst in block.getInsts():
         if inst.getMaster().getName() != master_name:
             continue
-        match = re.search(pattern, inst.getName())
+        match = re.search(pattern, inst.getName().replace("\\", ""))
         if not match:
             raise SystemExit(f"macros: {inst.getName()} does not match {pattern}")
         found[int(match.group(1))] = inst
@@ -61,10 +58,14 @@ def place(block, inst, x, y, orient):
 
 
 def channel_blockage(block, x0, y0, x1, y1):
+    """Soft blockage: global placement leaves the channel to the SRAM wires,
+    and legalization and later repair may still put cells there. With a
+    partial blockage the placer packed the bank mux into the channels, and
+    legalization then failed on 649 cells."""
     dbu = block.getDbUnitsPerMicron()
     blockage = odb.dbBlockage_create(block, round(x0 * dbu), round(y0 * dbu),
                                      round(x1 * dbu), round(y1 * dbu))
-    blockage.setMaxDensity(CHANNEL_DENSITY * 100)
+    blockage.setSoft()
     return blockage
 
 
@@ -130,3 +131,64 @@ def place_top(block, spine, channel, north_band):
         place(block, tiles[row], west_x, y, "R0")
         place(block, tiles[row + 4], east_x, y, "MY")
     print(f"macros: spine from {west_x + width:.3f} to {east_x:.3f} um")
+
+
+def spine_groups(block, spine, channel, north_band):
+    """Regions for the spine logic, found by instance name.
+
+    The north band holds the interface logic and through-bus stage 1 over
+    the spine; each row station sits in the spine beside its tile row; the
+    crossbar and through-bus stage 2 sit at the centre between rows 1 and 2,
+    and stage 3 in the south band over the spine.
+    """
+    dbu = block.getDbUnitsPerMicron()
+    tiles = {int(re.search(r"u_tile_(\d)$", inst.getName().replace("\\", "")).group(1)): inst
+             for inst in block.getInsts() if inst.getMaster().getName() == "fme_tile"}
+    core = block.getCoreArea()
+    x0, y0, x1, y1 = (core.xMin() / dbu, core.yMin() / dbu, core.xMax() / dbu, core.yMax() / dbu)
+    spine_x0 = tiles[0].getBBox().xMax() / dbu
+    spine_x1 = tiles[4].getBBox().xMin() / dbu
+    row_top = [tiles[row].getBBox().yMax() / dbu for row in range(4)]
+    row_bottom = [tiles[row].getBBox().yMin() / dbu for row in range(4)]
+    row_middle = [(top + bottom) / 2 for top, bottom in zip(row_top, row_bottom)]
+    centre = (row_bottom[1] + row_top[2]) / 2
+    thru_half = 3.0
+
+    boxes = {
+        "u_north": [(x0, row_top[0], spine_x0, y1), (spine_x1, row_top[0], x1, y1)],
+        "u_thru_1": [(spine_x0, row_top[0], spine_x1, y1)],
+        "u_row_0": [(spine_x0, row_bottom[0], spine_x1, row_top[0])],
+        "u_row_1": [(spine_x0, row_middle[1], spine_x1, row_top[1])],
+        "u_xbar": [(spine_x0, centre + thru_half, spine_x1, row_middle[1]),
+                   (spine_x0, row_middle[2], spine_x1, centre - thru_half)],
+        "u_thru_2": [(spine_x0, centre - thru_half, spine_x1, centre + thru_half)],
+        "u_row_2": [(spine_x0, row_bottom[2], spine_x1, row_middle[2])],
+        "u_row_3": [(spine_x0, row_bottom[3], spine_x1, row_top[3])],
+        "u_thru_3": [(spine_x0, y0, spine_x1, row_bottom[3])],
+    }
+    # The APB slave and the reset synchronizers serve the north band's pins.
+    members = {name: [name] for name in boxes}
+    members["u_north"] += ["u_apb", "u_core_reset", "u_apb_reset", "u_preset_view"]
+
+    regions = {}
+    for name, rectangles in boxes.items():
+        region = odb.dbRegion_create(block, name)
+        region.setRegionType("INCLUSIVE")
+        for rect in rectangles:
+            odb.dbBox_create(region, *(round(value * dbu) for value in rect))
+        regions[name] = region
+
+    counts = dict.fromkeys(boxes, 0)
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            continue
+        prefix = inst.getName().replace("\\", "").split(".")[0]
+        for name, instances in members.items():
+            if prefix in instances:
+                regions[name].addInst(inst)
+                counts[name] += 1
+                break
+    for name, count in counts.items():
+        if not count:
+            raise SystemExit(f"macros: no cells found for region {name}")
+        print(f"macros: region {name} holds {count} cells")

@@ -152,179 +152,127 @@ module fme_lane
     end
   end
 
-  // L0: beat select
-  logic        l0_valid;
-  logic [2:0]  l0_tag;
-  logic [4:0]  l0_beat;
-  slot_t       l0_slot;
+  // Beat valid, tag and number for L0 to L9. An abort clears the valid of
+  // every beat of its candidate as it moves on.
+  localparam int DEPTH = 10;
+
+  logic [DEPTH-1:0] stage_valid;
+  logic [2:0]       stage_tag [DEPTH];
+  logic [4:0]       stage_beat [DEPTH];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l0_valid <= 1'b0;
+      stage_valid <= '0;
     end else begin
-      l0_valid <= take_beat;
+      stage_valid[0] <= take_beat;
+      for (int s = 1; s < DEPTH; s++) begin
+        stage_valid[s] <= stage_valid[s-1] && !killed(stage_tag[s-1]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    l0_tag <= head_tag;
-    l0_beat <= {head_word, head_half};
-    l0_slot <= head_slot;
+    stage_tag[0] <= head_tag;
+    stage_beat[0] <= {head_word, head_half};
+    for (int s = 1; s < DEPTH; s++) begin
+      stage_tag[s] <= stage_tag[s-1];
+      stage_beat[s] <= stage_beat[s-1];
+    end
   end
 
-  // L1: candidate half-word and query beat
-  logic        l1_valid;
-  logic [2:0]  l1_tag;
-  logic [4:0]  l1_beat;
-  logic [63:0] l1_query;
-  logic [63:0] l1_candidate;
+  // L0: query beat and candidate half-word
+  slot_t        l0_slot;
   logic [127:0] l0_word;
+  logic [63:0]  l1_query;
+  logic [63:0]  l1_candidate;
+
+  always_ff @(posedge clk) begin
+    l0_slot <= head_slot;
+  end
 
   assign l0_word = entry_data[l0_slot];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      l1_valid <= 1'b0;
-    end else begin
-      l1_valid <= l0_valid && !killed(l0_tag);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    l1_tag <= l0_tag;
-    l1_beat <= l0_beat;
     l1_query <= query_beat;
-    l1_candidate <= l0_beat[0] ? l0_word[127:64] : l0_word[63:0];
+    l1_candidate <= stage_beat[0][0] ? l0_word[127:64] : l0_word[63:0];
   end
 
-  // L1: differences
-  logic        l2_valid;
-  logic [2:0]  l2_tag;
-  logic [4:0]  l2_beat;
-  logic [15:0] l1_difference [4];
+  // L1 and L2: differences
   logic [15:0] l2_difference [4];
+  logic [15:0] l3_difference [4];
 
   for (genvar k = 0; k < 4; k++) begin : g_sub
-    fme_bf16_sub u_sub (
+    fme_bf16_sub #(.STAGES(2)) u_sub (
+      .clk        (clk),
       .minuend    (l1_query[16*k +: 16]),
       .subtrahend (l1_candidate[16*k +: 16]),
-      .difference (l1_difference[k])
+      .difference (l2_difference[k])
     );
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      l2_valid <= 1'b0;
-    end else begin
-      l2_valid <= l1_valid && !killed(l1_tag);
-    end
+    l3_difference <= l2_difference;
   end
 
-  always_ff @(posedge clk) begin
-    l2_tag <= l1_tag;
-    l2_beat <= l1_beat;
-    l2_difference <= l1_difference;
-  end
-
-  // L2: squares
-  logic        l3_valid;
-  logic [2:0]  l3_tag;
-  logic [4:0]  l3_beat;
-  logic [31:0] l2_square [4];
+  // L3: squares
   logic [31:0] l3_square [4];
+  logic [31:0] l4_square [4];
 
   for (genvar k = 0; k < 4; k++) begin : g_square
     fme_bf16_square u_square (
-      .value  (l2_difference[k]),
-      .square (l2_square[k])
+      .value  (l3_difference[k]),
+      .square (l3_square[k])
     );
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      l3_valid <= 1'b0;
-    end else begin
-      l3_valid <= l2_valid && !killed(l2_tag);
-    end
+    l4_square <= l3_square;
   end
 
-  always_ff @(posedge clk) begin
-    l3_tag <= l2_tag;
-    l3_beat <= l2_beat;
-    l3_square <= l2_square;
-  end
-
-  // L3: pair sums
-  logic        l4_valid;
-  logic [2:0]  l4_tag;
-  logic [4:0]  l4_beat;
-  logic [31:0] l3_pair [2];
-  logic [31:0] l4_pair [2];
+  // L4 and L5: pair sums
+  logic [31:0] l5_pair [2];
+  logic [31:0] l6_pair [2];
 
   for (genvar k = 0; k < 2; k++) begin : g_pair
-    fme_fp32_add #(.STAGES(1)) u_pair (
+    fme_fp32_add #(.STAGES(2)) u_pair (
       .clk    (clk),
-      .augend (l3_square[2*k]),
-      .addend (l3_square[2*k+1]),
-      .sum    (l3_pair[k])
+      .augend (l4_square[2*k]),
+      .addend (l4_square[2*k+1]),
+      .sum    (l5_pair[k])
     );
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      l4_valid <= 1'b0;
-    end else begin
-      l4_valid <= l3_valid && !killed(l3_tag);
-    end
+    l6_pair <= l5_pair;
   end
 
-  always_ff @(posedge clk) begin
-    l4_tag <= l3_tag;
-    l4_beat <= l3_beat;
-    l4_pair <= l3_pair;
-  end
+  // L6 and L7: beat sum
+  logic [31:0] l7_beat_sum;
+  logic [31:0] l8_beat_sum;
 
-  // L4: beat sum
-  logic        l5_valid;
-  logic [2:0]  l5_tag;
-  logic [4:0]  l5_beat;
-  logic [31:0] l4_beat_sum;
-  logic [31:0] l5_beat_sum;
-
-  fme_fp32_add #(.STAGES(1)) u_beat (
+  fme_fp32_add #(.STAGES(2)) u_beat (
     .clk    (clk),
-    .augend (l4_pair[0]),
-    .addend (l4_pair[1]),
-    .sum    (l4_beat_sum)
+    .augend (l6_pair[0]),
+    .addend (l6_pair[1]),
+    .sum    (l7_beat_sum)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      l5_valid <= 1'b0;
-    end else begin
-      l5_valid <= l4_valid && !killed(l4_tag);
-    end
+    l8_beat_sum <= l7_beat_sum;
   end
 
-  always_ff @(posedge clk) begin
-    l5_tag <= l4_tag;
-    l5_beat <= l4_beat;
-    l5_beat_sum <= l4_beat_sum;
-  end
-
-  // L5 and L6: accumulate by beat parity
-  logic        l6_valid;
-  logic [2:0]  l6_tag;
-  logic [4:0]  l6_beat;
+  // L8 and L9: accumulate by beat parity. A beat reads its accumulator two
+  // cycles after the previous beat of the same parity at the earliest, which
+  // is exactly when that beat's sum is written.
   logic [31:0] acc_even;
   logic [31:0] acc_odd;
   logic [31:0] acc_operand;
   logic [31:0] acc_sum;
 
   always_comb begin
-    if (l5_beat[2:1] == 2'd0) begin
+    if (stage_beat[8][2:1] == 2'd0) begin
       acc_operand = 32'd0;
-    end else if (l5_beat[0]) begin
+    end else if (stage_beat[8][0]) begin
       acc_operand = acc_odd;
     end else begin
       acc_operand = acc_even;
@@ -334,25 +282,15 @@ module fme_lane
   fme_fp32_add #(.STAGES(2)) u_accumulate (
     .clk    (clk),
     .augend (acc_operand),
-    .addend (l5_beat_sum),
+    .addend (l8_beat_sum),
     .sum    (acc_sum)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      l6_valid <= 1'b0;
-    end else begin
-      l6_valid <= l5_valid && !killed(l5_tag);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    l6_tag <= l5_tag;
-    l6_beat <= l5_beat;
-    if (l6_valid && !l6_beat[0]) begin
+    if (stage_valid[9] && !stage_beat[9][0]) begin
       acc_even <= acc_sum;
     end
-    if (l6_valid && l6_beat[0]) begin
+    if (stage_valid[9] && stage_beat[9][0]) begin
       acc_odd <= acc_sum;
     end
   end
@@ -380,14 +318,14 @@ module fme_lane
       c0_valid <= 1'b0;
       c1_valid <= 1'b0;
     end else begin
-      c0_valid <= l6_valid && (&l6_beat[2:0]) && !killed(l6_tag);
+      c0_valid <= stage_valid[9] && (&stage_beat[9][2:0]) && !killed(stage_tag[9]);
       c1_valid <= c0_valid && !killed(c0_tag);
     end
   end
 
   always_ff @(posedge clk) begin
-    c0_tag <= l6_tag;
-    c0_segment <= l6_beat[4:3];
+    c0_tag <= stage_tag[9];
+    c0_segment <= stage_beat[9][4:3];
     c1_tag <= c0_tag;
     c1_segment <= c0_segment;
   end

@@ -1,0 +1,36 @@
+include = "signoff/fme_tile.limits.toml"
+design = "designs/fme_tile.json"
+
+[files]
+synth = "build/fme_tile/1_synth.v"
+odb = "build/fme_tile/6_final.odb"
+gds = "build/fme_tile/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fme_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fme_tile/shift.sdc"]
+
+# memories
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# scan inserted after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched by the flow after placement"

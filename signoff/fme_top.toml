@@ -1,0 +1,49 @@
+include = "signoff/fme_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/fme_top/1_synth.v"
+odb = "build/fme_top/6_final.odb"
+gds = "build/fme_top/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fme_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fme_top/shift.sdc"]
+
+# memories and the hardened tile
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fme_tile"
+lef = "build/fme_tile/views/fme_tile.lef"
+gds = "build/fme_tile/6_final.gds"
+lib = { slow = "build/fme_tile/views/fme_tile_slow.lib", fast = "build/fme_tile/views/fme_tile_fast.lib", typical = "build/fme_tile/views/fme_tile_typical.lib" }
+
+# asynchronous inputs and clock crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "preset_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at their pins and enter two-flop synchronizers"
+
+# scan inserted after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched by the flow after placement"
