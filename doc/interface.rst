@@ -394,7 +394,10 @@ write, once after its own reset ends, and again whenever the core reports that
 it does not hold a configuration (after a core reset). The core accepts no
 query header until it has received the configuration since its last reset,
 and it stops accepting query headers within 4 ``clk`` cycles after
-``preset_n`` falls, until the configuration sent after that reset has arrived.
+``preset_n`` falls, until it has copied the default configuration after
+``preset_n`` rises. The APB side holds the default configuration on its bus
+from the start of its reset, so that copy can be made before the APB side's
+own reset has ended.
 
 Resets
 ------
@@ -413,8 +416,9 @@ either reset is applied.
      - 16 ``clk`` cycles
      - Every query and load in progress is lost, with no result. A result
        packet partly sent is cut off after the beats already transferred.
-       The candidate store keeps its contents, except that a load cut off by
-       the reset has written only the words accepted before it. The APB
+       The candidate store keeps its contents, except the descriptor of a
+       load cut off by the reset, which is undefined until it is loaded
+       again (words still on their way to the bank are dropped). The APB
        registers keep their values, the APB side sends the configuration
        again, and the counters read zero once the next snapshot arrives. The
        through-bus is unaffected.
@@ -422,10 +426,11 @@ either reset is applied.
      - 4 ``pclk`` cycles
      - The APB registers return to their reset values, and ``apb_pready`` is
        low until 3 ``pclk`` cycles after ``preset_n`` rises. Queries and
-       loads in progress complete. New query headers wait until the core has
-       received the default configuration. A query therefore always runs
-       with the defaults after an APB reset, however many ``CTRL`` writes
-       came before it.
+       loads in progress complete. No query header is accepted from 4
+       ``clk`` cycles after ``preset_n`` falls until the core has copied the
+       default configuration, which it does a few ``clk`` cycles after
+       ``preset_n`` rises. A query therefore always runs with the defaults
+       after an APB reset, however many ``CTRL`` writes came before it.
    * - both together
      - both of the above
      - Both sides return to their reset state, and the core starts with the

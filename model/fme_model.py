@@ -278,7 +278,7 @@ def match(tag, query, store, indices):
 
 # Packets, as lists of (data, last) beats
 
-def pack_words(values, per_word, width):
+def pack_words(values, width):
     word = 0
     for k, v in enumerate(values):
         word |= (v & ((1 << width) - 1)) << (width * k)
@@ -286,7 +286,7 @@ def pack_words(values, per_word, width):
 
 
 def descriptor_words(descriptor):
-    return [pack_words(descriptor[8 * w:8 * w + 8], 8, 16) for w in range(16)]
+    return [pack_words(descriptor[8 * w:8 * w + 8], 16) for w in range(16)]
 
 
 def query_packet(tag, descriptor, indices, count=None, header_junk=0, fill=0):
@@ -297,7 +297,7 @@ def query_packet(tag, descriptor, indices, count=None, header_junk=0, fill=0):
     for j in range(0, len(indices), 8):
         entries = list(indices[j:j + 8])
         entries += [fill] * (8 - len(entries))
-        beats.append((pack_words(entries, 8, 16), False))
+        beats.append((pack_words(entries, 16), False))
     data, _ = beats[-1]
     beats[-1] = (data, True)
     return beats

@@ -1,15 +1,13 @@
-// BF16 difference, round to nearest even, subnormals flushed
+// BF16 difference over two cycles, round to nearest even, subnormals flushed
 //
 // Two paths run side by side. The near path covers an effective subtraction
-// of operands whose exponents differ by at most one and lose their leading
-// bit, where the result is exact but may need a long normalize shift. The far
-// path covers everything else, where the normalize is at most one bit either
-// way and the result is rounded. STAGES = 2 places a register after the
-// alignment, and an Inf or NaN operand gives +Inf.
+// of operands whose exponents differ by at most one and that lose their
+// leading bit, where the result is exact but may need a long normalize shift.
+// The far path covers everything else, where the normalize is at most one bit
+// either way and the result is rounded. The register sits after the
+// alignment. An Inf or NaN operand gives +Inf.
 
-module fme_bf16_sub #(
-  parameter int STAGES = 1
-) (
+module fme_bf16_sub (
   input  logic        clk,
   input  logic [15:0] minuend,
   input  logic [15:0] subtrahend,
@@ -82,7 +80,7 @@ module fme_bf16_sub #(
   assign near_sign = near_a_minus_b[9] ? !subtrahend[15] : minuend[15];
   assign use_near = effective_sub && (shift <= 8'd1) && !near_magnitude[8];
 
-  // Optional register after alignment
+  // Pipeline register
   logic [7:0]  exp_stage;
   logic [7:0]  sig_stage;
   logic [10:0] aligned_stage;
@@ -93,31 +91,17 @@ module fme_bf16_sub #(
   logic        near_sign_stage;
   logic        use_near_stage;
 
-  generate
-    if (STAGES == 2) begin : g_register
-      always_ff @(posedge clk) begin
-        exp_stage <= exp_large;
-        sig_stage <= sig_large;
-        aligned_stage <= aligned;
-        sign_far_stage <= sign_far;
-        sub_stage <= effective_sub;
-        special_stage <= special;
-        near_stage <= near_magnitude[7:0];
-        near_sign_stage <= near_sign;
-        use_near_stage <= use_near;
-      end
-    end else begin : g_direct
-      assign exp_stage = exp_large;
-      assign sig_stage = sig_large;
-      assign aligned_stage = aligned;
-      assign sign_far_stage = sign_far;
-      assign sub_stage = effective_sub;
-      assign special_stage = special;
-      assign near_stage = near_magnitude[7:0];
-      assign near_sign_stage = near_sign;
-      assign use_near_stage = use_near;
-    end
-  endgenerate
+  always_ff @(posedge clk) begin
+    exp_stage <= exp_large;
+    sig_stage <= sig_large;
+    aligned_stage <= aligned;
+    sign_far_stage <= sign_far;
+    sub_stage <= effective_sub;
+    special_stage <= special;
+    near_stage <= near_magnitude[7:0];
+    near_sign_stage <= near_sign;
+    use_near_stage <= use_near;
+  end
 
   // Far path sum and one-bit normalize
   logic [11:0] total;

@@ -1,13 +1,12 @@
-// FP32 sum of two non-negative operands, round to nearest even
+// FP32 sum of two non-negative operands over two cycles, round to nearest even
 //
 // With no negative operands there is no cancellation, so the sum needs at most
 // a one-bit right normalize, and the rounding increment comes from a compound
-// adder (sum and sum + 1). STAGES = 2 places a register after the alignment
-// shift. Subnormal operands read as zero and an exponent of 255 reads as +Inf.
+// adder (sum and sum + 1). The first cycle aligns the smaller operand and the
+// second adds and rounds. Subnormal operands read as zero and an exponent of
+// 255 reads as +Inf.
 
-module fme_fp32_add #(
-  parameter int STAGES = 1
-) (
+module fme_fp32_add (
   input  logic        clk,
   input  logic [31:0] augend,
   input  logic [31:0] addend,
@@ -25,76 +24,56 @@ module fme_fp32_add #(
   assign sig_a = (exp_a == 8'd0) ? 24'd0 : {1'b1, augend[22:0]};
   assign sig_b = (exp_b == 8'd0) ? 24'd0 : {1'b1, addend[22:0]};
 
-  // Exponent difference both ways
+  // Order by exponent
   logic [8:0]  exp_a_minus_b;
   logic [8:0]  exp_b_minus_a;
   logic        swap;
   logic [7:0]  exp_large;
   logic [23:0] sig_large;
+  logic [23:0] sig_small;
+  logic [7:0]  shift;
 
   assign exp_a_minus_b = {1'b0, exp_a} - {1'b0, exp_b};
   assign exp_b_minus_a = {1'b0, exp_b} - {1'b0, exp_a};
   assign swap = exp_a_minus_b[8];
   assign exp_large = swap ? exp_b : exp_a;
   assign sig_large = swap ? sig_b : sig_a;
+  assign sig_small = swap ? sig_a : sig_b;
+  assign shift = swap ? exp_b_minus_a[7:0] : exp_a_minus_b[7:0];
 
-  // Align, keeping two bits below the large operand and a sticky bit
+  // Align, keeping two bits below the large operand. The sticky bit compares
+  // the shift with the trailing zeros of the small operand instead of
+  // collecting the bits shifted out.
   logic [25:0] aligned;
+  logic [4:0]  trailing_zeros;
   logic        sticky;
 
-  function automatic logic [26:0] align(logic [23:0] significand, logic [7:0] shift);
-    logic [51:0] extended;
-    extended = {significand, 28'd0} >> shift[4:0];
-    if (shift > 8'd25) begin
-      return {26'd0, |significand};
+  always_comb begin
+    trailing_zeros = 5'd24;
+    for (int i = 23; i >= 0; i--) begin
+      if (sig_small[i]) begin
+        trailing_zeros = 5'(i);
+      end
     end
-    return {extended[51:26], |extended[25:0]};
-  endfunction
+  end
 
-  generate
-    if (STAGES == 2) begin : g_align_once
-      logic [23:0] sig_small;
-      logic [7:0]  shift;
+  assign aligned = (shift > 8'd25) ? 26'd0 : ({sig_small, 2'b00} >> shift[4:0]);
+  assign sticky = (shift > {3'b0, trailing_zeros} + 8'd2) && (trailing_zeros != 5'd24);
 
-      assign sig_small = swap ? sig_a : sig_b;
-      assign shift = swap ? exp_b_minus_a[7:0] : exp_a_minus_b[7:0];
-      assign {aligned, sticky} = align(sig_small, shift);
-    end else begin : g_align_both
-      // Both operands are shifted, so that the swap stays off the critical
-      // path of the single-cycle form.
-      logic [26:0] aligned_a;
-      logic [26:0] aligned_b;
-
-      assign aligned_a = align(sig_a, exp_b_minus_a[7:0]);
-      assign aligned_b = align(sig_b, exp_a_minus_b[7:0]);
-      assign {aligned, sticky} = swap ? aligned_a : aligned_b;
-    end
-  endgenerate
-
-  // Optional register after alignment
+  // Pipeline register
   logic [7:0]  exp_stage;
   logic [23:0] sig_stage;
   logic [25:0] aligned_stage;
   logic        sticky_stage;
   logic        inf_stage;
 
-  generate
-    if (STAGES == 2) begin : g_register
-      always_ff @(posedge clk) begin
-        exp_stage <= exp_large;
-        sig_stage <= sig_large;
-        aligned_stage <= aligned;
-        sticky_stage <= sticky;
-        inf_stage <= (&exp_a) || (&exp_b);
-      end
-    end else begin : g_direct
-      assign exp_stage = exp_large;
-      assign sig_stage = sig_large;
-      assign aligned_stage = aligned;
-      assign sticky_stage = sticky;
-      assign inf_stage = (&exp_a) || (&exp_b);
-    end
-  endgenerate
+  always_ff @(posedge clk) begin
+    exp_stage <= exp_large;
+    sig_stage <= sig_large;
+    aligned_stage <= aligned;
+    sticky_stage <= sticky;
+    inf_stage <= (&exp_a) || (&exp_b);
+  end
 
   // Compound add of the bits at and above the guard position
   logic [24:0] total;

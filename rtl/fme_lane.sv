@@ -1,13 +1,13 @@
 // Distance lane
 //
-// The lane pairs each returned candidate word with the entry that the
-// scheduler logged at issue, splits it into two beats of four dimensions and
-// runs every beat through subtract, square, beat sum and the two interleaved
-// accumulators, with the query beat read from its own query SRAM. Every eight
-// beats the segment sum is added to the running total and compared against
-// the second-best distance of the candidate's query buffer. An abort drops the
-// candidate's beats in the pipeline and its words in the buffer, and the
-// candidate retires once its last issued word has been dropped.
+// Each returned candidate word is paired with the entry that the scheduler
+// logged at issue and is consumed as two beats of four dimensions, low half
+// first, against the query beat read from the lane's own query SRAM. A beat
+// passes subtract, square, pair and beat sums and the accumulator of its beat
+// parity, and every eight beats the segment sum joins the running total, which
+// is compared with the second-best distance of the candidate's query buffer.
+// An abort clears the candidate's beats in the pipeline and drops its words
+// from the buffer, and the candidate retires once its last issued word is gone.
 
 module fme_lane
   import fme_pkg::*;
@@ -202,7 +202,7 @@ module fme_lane
   logic [15:0] l3_difference [4];
 
   for (genvar k = 0; k < 4; k++) begin : g_sub
-    fme_bf16_sub #(.STAGES(2)) u_sub (
+    fme_bf16_sub u_sub (
       .clk        (clk),
       .minuend    (l1_query[16*k +: 16]),
       .subtrahend (l1_candidate[16*k +: 16]),
@@ -234,7 +234,7 @@ module fme_lane
   logic [31:0] l6_pair [2];
 
   for (genvar k = 0; k < 2; k++) begin : g_pair
-    fme_fp32_add #(.STAGES(2)) u_pair (
+    fme_fp32_add u_pair (
       .clk    (clk),
       .augend (l4_square[2*k]),
       .addend (l4_square[2*k+1]),
@@ -250,7 +250,7 @@ module fme_lane
   logic [31:0] l7_beat_sum;
   logic [31:0] l8_beat_sum;
 
-  fme_fp32_add #(.STAGES(2)) u_beat (
+  fme_fp32_add u_beat (
     .clk    (clk),
     .augend (l6_pair[0]),
     .addend (l6_pair[1]),
@@ -279,7 +279,7 @@ module fme_lane
     end
   end
 
-  fme_fp32_add #(.STAGES(2)) u_accumulate (
+  fme_fp32_add u_accumulate (
     .clk    (clk),
     .augend (acc_operand),
     .addend (l8_beat_sum),
@@ -295,31 +295,56 @@ module fme_lane
     end
   end
 
-  // C0 and C1: segment sum. The accumulators are read directly, because the
-  // next segment's first even beat writes acc_even one cycle after C0 at the
-  // earliest.
+  // C0 to C3: segment sum, then running total. One adder does both, because
+  // segments end at least eight cycles apart. The accumulators are read
+  // directly in C0, since the next segment's first even beat writes acc_even
+  // one cycle later at the earliest.
   logic        c0_valid;
   logic [2:0]  c0_tag;
   logic [1:0]  c0_segment;
   logic        c1_valid;
   logic [2:0]  c1_tag;
   logic [1:0]  c1_segment;
-  logic [31:0] c1_segment_sum;
+  logic        c2_valid;
+  logic [2:0]  c2_tag;
+  logic [1:0]  c2_segment;
+  logic [31:0] c2_segment_sum;
+  logic        c3_valid;
+  logic [2:0]  c3_tag;
+  logic [1:0]  c3_segment;
+  logic [31:0] total;
+  logic [31:0] combine_augend;
+  logic [31:0] combine_addend;
+  logic [31:0] combine_sum;
 
-  fme_fp32_add #(.STAGES(2)) u_segment (
+  always_comb begin
+    if (c2_valid) begin
+      combine_augend = (c2_segment == 2'd0) ? 32'd0 : total;
+      combine_addend = c2_segment_sum;
+    end else begin
+      combine_augend = acc_even;
+      combine_addend = acc_odd;
+    end
+  end
+
+  fme_fp32_add u_combine (
     .clk    (clk),
-    .augend (acc_even),
-    .addend (acc_odd),
-    .sum    (c1_segment_sum)
+    .augend (combine_augend),
+    .addend (combine_addend),
+    .sum    (combine_sum)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c0_valid <= 1'b0;
       c1_valid <= 1'b0;
+      c2_valid <= 1'b0;
+      c3_valid <= 1'b0;
     end else begin
       c0_valid <= stage_valid[9] && (&stage_beat[9][2:0]) && !killed(stage_tag[9]);
       c1_valid <= c0_valid && !killed(c0_tag);
+      c2_valid <= c1_valid && !killed(c1_tag);
+      c3_valid <= c2_valid && !killed(c2_tag);
     end
   end
 
@@ -328,47 +353,15 @@ module fme_lane
     c0_segment <= stage_beat[9][4:3];
     c1_tag <= c0_tag;
     c1_segment <= c0_segment;
-  end
-
-  // C2 and C3: running total
-  logic        c2_valid;
-  logic [2:0]  c2_tag;
-  logic [1:0]  c2_segment;
-  logic [31:0] c2_segment_sum;
-  logic        c3_valid;
-  logic [2:0]  c3_tag;
-  logic [1:0]  c3_segment;
-  logic [31:0] c3_total;
-  logic [31:0] total;
-  logic [31:0] total_operand;
-
-  assign total_operand = (c2_segment == 2'd0) ? 32'd0 : total;
-
-  fme_fp32_add #(.STAGES(2)) u_total (
-    .clk    (clk),
-    .augend (total_operand),
-    .addend (c2_segment_sum),
-    .sum    (c3_total)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      c2_valid <= 1'b0;
-      c3_valid <= 1'b0;
-    end else begin
-      c2_valid <= c1_valid && !killed(c1_tag);
-      c3_valid <= c2_valid && !killed(c2_tag);
-    end
-  end
-
-  always_ff @(posedge clk) begin
     c2_tag <= c1_tag;
     c2_segment <= c1_segment;
-    c2_segment_sum <= c1_segment_sum;
     c3_tag <= c2_tag;
     c3_segment <= c2_segment;
+    if (c1_valid) begin
+      c2_segment_sum <= combine_sum;
+    end
     if (c3_valid) begin
-      total <= c3_total;
+      total <= combine_sum;
     end
   end
 
@@ -402,7 +395,8 @@ module fme_lane
   assign final_next = c4_valid && (c4_segment == 2'd3);
 
   // Abandoned candidate. The scheduler can still issue its words in the
-  // abort cycle and the next, so the buffer is searched from the cycle after.
+  // abort cycle and the next, so the buffer is searched for them from two
+  // cycles after the abort.
   logic [WORDS-1:0] pending_match;
 
   for (genvar i = 0; i < WORDS; i++) begin : g_match
@@ -439,21 +433,24 @@ module fme_lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       abort_valid <= 1'b0;
+      abort_tag <= 3'd0;
       upd_valid <= 1'b0;
+      upd_qbuf <= 1'b0;
       retire_valid <= 1'b0;
+      retire_qbuf <= 1'b0;
     end else begin
       abort_valid <= abort_next;
+      abort_tag <= c4_tag;
       upd_valid <= final_next;
+      upd_qbuf <= c4_qbuf;
       retire_valid <= final_next || pending_retire;
+      retire_qbuf <= final_next ? c4_qbuf : pending_tag[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    abort_tag <= c4_tag;
-    upd_qbuf <= c4_qbuf;
     upd_dist <= total;
     upd_index <= last_index;
-    retire_qbuf <= final_next ? c4_qbuf : pending_tag[2];
   end
 
   // Checks
@@ -462,6 +459,7 @@ module fme_lane
       assert (!(iss_valid && entry_busy[issue_slot]));
       assert (!(rsp_valid && (entry_full[response_slot] || !entry_busy[response_slot])));
       assert (!(abort_next && pending_valid));
+      assert (!(c0_valid && c2_valid));
     end
   end
 

@@ -120,6 +120,7 @@ module fme_query_ctrl
   // Protocol checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (!commit_valid || (control_count != 9'd0 && control_count <= 9'd256));
       for (int q = 0; q < 2; q++) begin
         assert (retire_count[q] == '0 || committed[q]);
         assert (!committed[q] || retired[q] <= query_count[q]);

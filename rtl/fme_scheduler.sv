@@ -209,7 +209,9 @@ module fme_scheduler
     end
   end
 
-  // Issue
+  // Issue. The abort is registered before it is compared, which keeps the
+  // compare off the request path. A cancelled candidate can therefore still
+  // issue in the cycle of abort_valid and the next one, and the lane allows it.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       cancel[l] = cancel_valid[l] && cur_valid[l] && cancel_tag[l] == {cur_qbuf[l], cur_seq[l]};

@@ -362,16 +362,19 @@ module fme_tb;
       drive_junk(junk_left > 0);
     end else begin
       // outputs while the core is in reset
-      if (rst_low > 4 || (rst_high <= 2 && core_reset_done)) begin
-        if (qry_tready) fail("qry_tready high while the core is in reset");
-        if (ld_tready) fail("ld_tready high while the core is in reset");
-        if (res_tvalid) fail("res_tvalid high while the core is in reset");
+      if (rst_low > 4 || (rst_low == 0 && rst_high <= 2 && core_reset_done)) begin
+        if (qry_tready || ld_tready || res_tvalid)
+          fail($sformatf("qry_tready %0b ld_tready %0b res_tvalid %0b while the core is in reset (%0d edges %s rst_n %s)",
+                         qry_tready, ld_tready, res_tvalid, rst_low > 0 ? rst_low : rst_high,
+                         rst_low > 0 ? "since" : "after", rst_low > 0 ? "fell" : "rose"));
       end
 
       if (checking) begin
         if (q_xfer && l_xfer) fail("query and load beats accepted in the same cycle");
-        blocked = preset_low_clk > 4 || (preset_n && apb_rel_edges < 2 && apb_resets_done > 0);
-        if (q_xfer && q_beat == 0 && blocked) fail("query header accepted while the APB side is in reset");
+        blocked = preset_low_clk > 4;
+        if (q_xfer && q_beat == 0 && blocked)
+          fail($sformatf("query header accepted while the APB side is in reset (%0d clk edges since preset_n fell, %0d pclk edges since it rose)",
+                         preset_low_clk, preset_n ? apb_rel_edges : 0));
         if (q_xfer && q_beat == 0 && load_pending) fail("query header accepted while a load waits or runs");
         if (l_xfer && l_beat == 0 && q_beat != 0) fail("load header accepted inside a query packet");
       end
@@ -630,7 +633,9 @@ module fme_tb;
     int waits;
     bit settled;
     bit write;
+    string kind;
     write = address[19];
+    kind = write ? "write" : "read";
     settled = apb_rel_edges >= 4;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -647,10 +652,10 @@ module fme_tb;
     end
     if (settled && waits > 0) fail($sformatf("APB access to %03h took %0d wait states", address[11:0], waits));
     if (apb_pslverr !== address[16])
-      fail($sformatf("APB %s of %03h: pslverr %0b, expected %0b", write ? "write" : "read", address[11:0],
+      fail($sformatf("APB %s of %03h: pslverr %0b, expected %0b", kind, address[11:0],
                      apb_pslverr, address[16]));
     if ((!write && !address[18] || address[16]) && apb_prdata !== (write ? 32'h0 : expect_value))
-      fail($sformatf("APB %s of %03h: prdata %08h, expected %08h", write ? "write" : "read", address[11:0],
+      fail($sformatf("APB %s of %03h: prdata %08h, expected %08h", kind, address[11:0],
                      apb_prdata, write ? 32'h0 : expect_value));
     progress_cycle = cycle;
     @(negedge pclk);

@@ -59,7 +59,6 @@ class Case:
         self.permitted = 0
         self.done = 0
         self.open = []
-        self.slots_used = {}
 
     # commands
 
@@ -113,8 +112,6 @@ class Case:
             self.done = self.permitted
         self.loads.append({"beats": beats, "cut": cut, "maybe_cut": maybe_cut})
         self.permitted += 1
-        if index <= fm.MAX_INDEX:
-            self.slots_used[index] = True
 
     def load_many(self, items):
         self._close()
@@ -230,8 +227,6 @@ class Case:
                     except KeyError as missing:
                         raise SystemExit("%s: query %d reads slot %s, unknown at epoch %d"
                                          % (self.name, k, missing, e))
-                distinct = sorted(set(r.beats() for r in results), key=lambda b: [r.beats() for r in results].index(b))
-                assert len(distinct) <= 2, "%s: query %d sees three stores" % (self.name, k)
                 split = hi + 1
                 for e in range(lo, hi + 1):
                     if results[e - lo].beats() != results[0].beats():
@@ -328,10 +323,8 @@ def start(case, junk=0):
 
 
 def malformed_query(case, descriptor, indices, kind, rng):
-    """Query packets with each framing fault; returns the packet."""
-    tag = case.tag()
-    beats = fm.query_packet(tag, descriptor, indices)
-    care = None
+    """Query packet with one framing fault."""
+    beats = fm.query_packet(case.tag(), descriptor, indices)
     if kind == "early_header":
         beats = [(beats[0][0], True)]
     elif kind == "early_descriptor":
@@ -343,7 +336,7 @@ def malformed_query(case, descriptor, indices, kind, rng):
     elif kind == "missing":
         beats[-1] = (beats[-1][0], False)
         beats += [(rng.getrandbits(128) & _valid_entries(), False), (0, True)]
-    return beats, care
+    return beats
 
 
 def _valid_entries():
@@ -541,8 +534,7 @@ def directed():
     # malformed queries
     case.stall(20, 20, 30)
     for kind in ("early_header", "early_descriptor", "early_candidates", "missing"):
-        beats, care = malformed_query(case, query, [p["n1"], p["W1"], p["n2"]] * 5, kind, rng)
-        case.query(beats, care=care)
+        case.query(malformed_query(case, query, [p["n1"], p["W1"], p["n2"]] * 5, kind, rng))
         case.ask(query, [p["W2"], p["n1"]])
     tag = case.tag()
     case.query(fm.query_packet(tag, query, [p["n1"]] * 257))
@@ -556,14 +548,10 @@ def directed():
     case.ask(query, [p["n1"], 512, p["W1"]])
     case.ask(query, [0xFFFF])
     case.ask(query, [p["n1"]] * 8 + [600])
-    beats, _ = malformed_query(case, query, [700] + [p["n1"]] * 12, "early_candidates", rng)
-    case.query(beats)
-    beats, _ = malformed_query(case, query, [p["n1"], 1000] * 8 + [p["W1"]] * 4, "missing", rng)
-    case.query(beats)
-    beats, _ = malformed_query(case, query, [], "early_header", rng)
-    case.query(beats)
-    beats, _ = malformed_query(case, query, [], "missing", rng)
-    case.query(beats)
+    case.query(malformed_query(case, query, [700] + [p["n1"]] * 12, "early_candidates", rng))
+    case.query(malformed_query(case, query, [p["n1"], 1000] * 8 + [p["W1"]] * 4, "missing", rng))
+    case.query(malformed_query(case, query, [], "early_header", rng))
+    case.query(malformed_query(case, query, [], "missing", rng))
     case.ask(query, [p["W3"]])
     case.wait_results()
     case.check_counters()
@@ -655,9 +643,8 @@ def random_run(seed):
         indices = [rng.choice(pool) for _ in range(n)]
         q = rng.choice(queries) if rng.random() < 0.7 else rng.choice((zero, gauss(rng)))
         if rng.random() < 0.06:
-            beats, care = malformed_query(case, q, indices or [base[0]], rng.choice(
-                ("early_header", "early_descriptor", "early_candidates", "missing")), rng)
-            case.query(beats, care=care)
+            kind = rng.choice(("early_header", "early_descriptor", "early_candidates", "missing"))
+            case.query(malformed_query(case, q, indices or [base[0]], kind, rng))
         elif rng.random() < 0.03:
             bad = rng.randrange(512, 65536)
             if indices:
@@ -791,13 +778,15 @@ def reset_core():
         case.wait_results()
         case.check_counters()
 
-    # a load cut by the reset keeps the words accepted before it
+    # a load cut by the reset leaves its descriptor undefined until it is loaded again
     victim = pool[5]
     for cut in (1, 4, 12):
         case.load(victim, offset(rng, query, (0.01,) * 4), cut=cut)
         case.wait_loads()
         case.delay(2)
         case.core_reset()
+        case.load(victim, offset(rng, query, (0.02,) * 4))
+        case.wait_loads()
         case.ask(query, [victim, pool[6], pool[7]])
         case.wait_results()
     # a query cut by the reset gives no result
