@@ -1,6 +1,6 @@
 package fme_pkg;
 
-  localparam int LANES = 2;
+  localparam int LANES = 1;
   localparam int TILES = 8;
 
   localparam int TILE_SCAN_CHAINS = 8;

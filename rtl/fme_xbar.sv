@@ -245,7 +245,8 @@ module fme_xbar
   logic [TILES-1:0][127:0] bank_data;
 
   for (genvar b = 0; b < TILES; b++) begin : g_bank_data
-    logic data_clk;
+    logic         data_clk;
+    logic [127:0] data;
 
     fme_clkgate u_clkgate (
       .clk(clk),
@@ -255,8 +256,10 @@ module fme_xbar
     );
 
     always_ff @(posedge data_clk) begin
-      bank_data[b] <= xt_rsp_data[b];
+      data <= xt_rsp_data[b];
     end
+
+    assign bank_data[b] = data;
   end
 
   // switch outputs (edge 7)
@@ -275,6 +278,7 @@ module fme_xbar
   for (genvar t = 0; t < TILES; t++) begin : g_switch
     logic         data_clk;
     logic [127:0] selected;
+    logic [127:0] data;
 
     fme_clkgate u_clkgate (
       .clk(clk),
@@ -291,8 +295,10 @@ module fme_xbar
     end
 
     always_ff @(posedge data_clk) begin
-      xi_rsp_data[t] <= selected;
+      data <= selected;
     end
+
+    assign xi_rsp_data[t] = data;
   end
 
 endmodule

@@ -3,6 +3,7 @@
 
 import os
 import random
+import re
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -33,7 +34,9 @@ NO_WAIT = 2
 AFTER_LOAD = 1
 
 ID = 0x4746_4D45
-PARAM = 0x0001_0802
+# PARAM reads back the lanes a tile that the package sets
+LANES = int(re.search(r"localparam int LANES = (\d+);", open("rtl/fme_pkg.sv").read()).group(1))
+PARAM = 0x0001_0800 | LANES
 REG_ID, REG_PARAM, REG_CTRL, REG_STATUS = 0x000, 0x004, 0x008, 0x00C
 REG_RESULTS, REG_QUERY_ERRORS, REG_LOAD_ERRORS = 0x010, 0x014, 0x018
 
