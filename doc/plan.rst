@@ -29,7 +29,7 @@ Levels and names
    * - modes
      - ``func``, and ``shift`` (scan shift, both clocks at 10 ns)
    * - lanes per tile
-     - ``LANES`` in ``fme_pkg``, planned at 2
+     - ``LANES`` in ``fme_pkg``, set to 1 after trial synthesis
 
 Tiles 0 to 3 form the west column from north to south and tiles 4 to 7 the
 east column, so tile ``t`` sits in row ``t % 4``. Tile ``t`` holds bank ``t``,
@@ -211,6 +211,40 @@ Tile
    * - result unit
      - two 64-bit result beats per query
 
+Sizing
+~~~~~~
+
+The requirements plan a tile at about 23,000 cells and allow one or two
+lanes after trial synthesis. We synthesized the tile with both settings in
+the project's own synthesis stage (ASAP7, LVT first, SS corner), and one lane
+comes much nearer the plan, so ``LANES`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Tile cells
+     - Flip-flops
+     - Macros a tile
+     - Sustained rate (dimensions per cycle)
+   * - 2
+     - 47,607
+     - 7,550
+     - 7
+     - 35.92
+   * - 1
+     - 27,650
+     - 4,851
+     - 6
+     - 27.45
+
+A lane is about 15,500 to 18,000 cells. Its 10-word response buffer alone is
+about 6,000 (1,280 flops and their enables), and the six FP32 adders, four
+subtractions and four squares about 7,600. With one lane a tile holds six
+macros, 48 in the die instead of the 56 planned for two lanes, and the peak
+rate is 32 dimensions per cycle. The rates come from the bench's workload run
+at each setting (the sizing run in the run records).
+
 Lane pipeline
 ~~~~~~~~~~~~~
 
@@ -222,21 +256,28 @@ Lane pipeline
    * - L0
      - query word (64 bits) from the query SRAM, candidate half-word from the
        response buffer
-   * - L1
-     - four BF16 subtractions with rounding
-   * - L2
-     - four squares
+   * - L1, L2
+     - four BF16 subtractions with rounding (near and far paths)
    * - L3
-     - ``s0 + s1``, ``s2 + s3``
-   * - L4
+     - four exact squares
+   * - L4, L5
+     - ``s0 + s1`` and ``s2 + s3``
+   * - L6, L7
      - beat sum
-   * - L5, L6
+   * - L8, L9
      - accumulate into the accumulator of the beat's parity (two-stage adder,
        loop of two cycles)
    * - C0 to C3
-     - segment combine and running-total add, once per segment
+     - segment sum, then running total, on one shared two-stage adder
    * - C4
      - compare with the second-best, registered abort
+
+Every FP32 addition and the BF16 subtraction take two stages. A one-stage
+FP32 adder of non-negative operands missed 1.25 ns by about 195 ps at the
+slow corner in RVT cells, and the one-stage subtraction by about 650 ps, so
+we split both. The deeper pipeline only moves an abort later, which costs
+crossbar bandwidth but no lane time, because the next candidate's words
+follow in the same request stream.
 
 A valid bit and the candidate's tag travel with each beat from L0 to C4. The
 tag is the lane, a 2-bit sequence number and the query buffer. An abort names
