@@ -34,3 +34,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched by the flow after placement"
+
+# port budgets, against the mean clock arrival at the tile's registers
+# (derived in the tile's port budget note: setup from rows 0 and 3, hold
+# from rows 1 and 2)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [-0.035, 0.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
