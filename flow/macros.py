@@ -36,7 +36,7 @@ def instances_of(block, master_name, pattern, count):
         if not match:
             raise SystemExit(f"macros: {inst.getName()} does not match {pattern}")
         found[int(match.group(1))] = inst
-    if sorted(found) != list(range(count)):
+    if not count or sorted(found) != list(range(count)):
         raise SystemExit(f"macros: expected {count} of {master_name}, found {sorted(found)}")
     return [found[index] for index in range(count)]
 
@@ -93,11 +93,14 @@ def place_tile(block):
         x = snap(pin_edge + BANK_CHANNEL, x0, SITE_WIDTH)
         channel_blockage(block, pin_edge, bank_y, min(x, x1), y1)
 
-    # query SRAM of each lane, pins east toward its lane
-    lanes = instances_of(block, "fakeregfile_64x64", r"g_lane\[(\d)\]", 2)
-    place(block, lanes[0], x0, y0, "MY")
-    lane_x = snap(x0 + 0.36 * (x1 - x0), x0, SITE_WIDTH)
-    place(block, lanes[1], lane_x, y0, "MY")
+    # query SRAM of each lane on the south edge, pins east toward its lane,
+    # lane 0 at the west corner and lane 1 a third of the way across
+    lane_count = sum(1 for inst in block.getInsts()
+                     if inst.getMaster().getName() == "fakeregfile_64x64")
+    lanes = instances_of(block, "fakeregfile_64x64", r"g_lane\[(\d)\]", lane_count)
+    for index, lane in enumerate(lanes):
+        lane_x = snap(x0 + 0.36 * index * (x1 - x0), x0, SITE_WIDTH)
+        place(block, lane, lane_x, y0, "MY")
 
     # candidate queue beside the scheduler, which sits by the crossbar pins
     queue = [inst for inst in block.getInsts()
@@ -182,7 +185,7 @@ def spine_groups(block, spine, channel, north_band):
     for inst in block.getInsts():
         if inst.getMaster().isBlock():
             continue
-        prefix = inst.getName().replace("\\", "").split(".")[0]
+        prefix = re.split(r"[./]", inst.getName().replace("\\", ""))[0]
         for name, instances in members.items():
             if prefix in instances:
                 regions[name].addInst(inst)

@@ -42,13 +42,17 @@ foreach lib $macro_libs {
 
 # RTL
 # fme_clkgate comes in as a black box, so that every instance keeps that cell
-# type for the techmap below.
+# type for the techmap below. A hardened block is the cell of its abstract's
+# Liberty, read above, so its own RTL file stays out.
 set slang_args [list -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design \
   --blackboxed-module fme_clkgate]
-foreach block $::env(BLOCKS) {
-  lappend slang_args --blackboxed-module $block
+set rtl_files {}
+foreach file $::env(RTL_FILES) {
+  if {[file rootname [file tail $file]] ni $::env(BLOCKS)} {
+    lappend rtl_files $file
+  }
 }
-read_slang {*}$slang_args {*}$::env(RTL_FILES)
+read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
@@ -57,6 +61,13 @@ techmap -map flow/clkgate_map.v t:fme_clkgate
 hierarchy -check -top $design
 if {[llength [tee -q -s result.string select -list t:fme_clkgate]]} {
   error "fme_clkgate left unmapped"
+}
+
+# The top keeps its spine modules as hierarchy, so that every cell, not only
+# the named registers, carries its station's instance path for group placement.
+if {$::env(SYNTH_HIERARCHY)} {
+  setattr -mod -set keep_hierarchy 1 *
+  setattr -mod -unset keep_hierarchy $design
 }
 
 # Coarse and fine synthesis
@@ -93,7 +104,7 @@ foreach lib $cell_libs {
 }
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use -constr $constr -D $period
 
-splitnets -ports
+splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_[lindex $vt_tags 0] H -locell TIELOx1_ASAP7_75t_[lindex $vt_tags 0] L
 insbuf -buf BUFx2_ASAP7_75t_[lindex $vt_tags 0] A Y

@@ -1,6 +1,6 @@
 // APB slave on pclk. CTRL lives here and is sent to the core on a request toggle
-// with a held bus; status comes back as snapshots by the same kind of handshake,
-// so no access ever waits on the core clock. Every access completes without wait
+// with a held bus, and status comes back as snapshots by the same kind of
+// handshake, so no access ever waits on the core clock. Every access completes without wait
 // states, and apb_pready is the synchronized reset itself.
 
 module fme_apb
@@ -8,6 +8,7 @@ module fme_apb
 (
   input  logic        pclk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -144,16 +145,35 @@ module fme_apb
     end
   end
 
-  // snapshot receiver
+  // Snapshot receiver. The copies load on a gated clock, which also runs during
+  // reset so that they clear.
+  logic snap_new;
+  logic copy_clk;
+
+  assign snap_new = snap_req_sync != snap_ack;
+
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       snap_ack <= 1'b0;
+    end else if (snap_new) begin
+      snap_ack <= snap_req_sync;
+    end
+  end
+
+  fme_clkgate u_copy_clkgate (
+    .clk(pclk),
+    .en(snap_new || !rst_n),
+    .test_en(test_mode),
+    .gclk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    if (!rst_n) begin
       status_copy <= '0;
       results_copy <= '0;
       query_errors_copy <= '0;
       load_errors_copy <= '0;
-    end else if (snap_req_sync != snap_ack) begin
-      snap_ack <= snap_req_sync;
+    end else begin
       status_copy <= snap_status;
       results_copy <= snap_results;
       query_errors_copy <= snap_query_errors;

@@ -6,6 +6,7 @@
 module fme_collector (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        link_valid,
   input  logic        link_last,
@@ -35,9 +36,11 @@ module fme_collector (
   assign done_tile = link_tile;
 
   // link buffer, one packet
-  logic [64:0] link_head;
-  logic [1:0]  link_count;
-  logic        link_pop;
+  logic [64:0]      link_head;
+  logic [1:0]       link_count;
+  logic             link_pop;
+  logic [1:0][64:0] link_entries;
+  logic [1:0]       link_select;
 
   fme_fifo #(
     .WIDTH(65),
@@ -45,17 +48,23 @@ module fme_collector (
   ) u_link_buffer (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .push(link_valid),
     .push_data({link_last, link_data}),
     .pop(link_pop),
-    .head(link_head),
-    .count(link_count)
+    .count(link_count),
+    .entries(link_entries),
+    .read_select(link_select)
   );
 
+  assign link_head = link_select[0] ? link_entries[0] : link_entries[1];
+
   // north station results
-  logic [18:0] local_head;
-  logic [1:0]  local_count;
-  logic        local_pop;
+  logic [18:0]      local_head;
+  logic [1:0]       local_count;
+  logic             local_pop;
+  logic [1:0][18:0] local_entries;
+  logic [1:0]       local_select;
 
   fme_fifo #(
     .WIDTH(19),
@@ -63,12 +72,16 @@ module fme_collector (
   ) u_local_buffer (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .push(local_push),
     .push_data({local_error, local_tag}),
     .pop(local_pop),
-    .head(local_head),
-    .count(local_count)
+    .count(local_count),
+    .entries(local_entries),
+    .read_select(local_select)
   );
+
+  assign local_head = local_select[0] ? local_entries[0] : local_entries[1];
 
   assign local_full = local_count == 2'd2;
 

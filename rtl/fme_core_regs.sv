@@ -3,6 +3,7 @@
 module fme_core_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        preset_seen_n,
 
   input  logic        cfg_req,
@@ -87,13 +88,20 @@ module fme_core_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (snap_load) begin
-      snap_status <= {idle, cfg_valid};
-      snap_results <= results;
-      snap_query_errors <= query_errors;
-      snap_load_errors <= load_errors;
-    end
+  logic snap_clk;
+
+  fme_clkgate u_snap_clkgate (
+    .clk(clk),
+    .en(snap_load),
+    .test_en(test_mode),
+    .gclk(snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    snap_status <= {idle, cfg_valid};
+    snap_results <= results;
+    snap_query_errors <= query_errors;
+    snap_load_errors <= load_errors;
   end
 
 endmodule

@@ -95,7 +95,7 @@ module fme_loader (
     end
   end
 
-  // the word that completes a clean packet carries tlast; a missing one drops to DROP
+  // packet fields
   always_ff @(posedge clk) begin
     if (pop && state == HEADER) begin
       index <= head_data[8:0];

@@ -8,6 +8,7 @@ module fme_north
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic                  preset_seen_n,
 
   input  logic                  qry_tvalid,
@@ -56,7 +57,6 @@ module fme_north
   // query port
   logic         qry_accept;
   logic         qry_in_packet;
-  logic         qry_in_packet_next;
   logic         qry_empty;
   logic         qry_header_ok;
   logic         qry_head_valid;
@@ -66,10 +66,11 @@ module fme_north
 
   fme_stream_in #(
     .WIDTH(128),
-    .DEPTH(4)
+    .DEPTH(2)
   ) u_qry_port (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .tvalid(qry_tvalid),
     .tready(qry_tready),
     .tdata(qry_tdata),
@@ -77,7 +78,7 @@ module fme_north
     .header_ok(qry_header_ok),
     .accept(qry_accept),
     .in_packet(qry_in_packet),
-    .in_packet_next(qry_in_packet_next),
+    .in_packet_next(),
     .empty(qry_empty),
     .head_valid(qry_head_valid),
     .head_data(qry_head_data),
@@ -86,7 +87,6 @@ module fme_north
   );
 
   // load port
-  logic         ld_accept;
   logic         ld_in_packet;
   logic         ld_in_packet_next;
   logic         ld_empty;
@@ -98,16 +98,17 @@ module fme_north
 
   fme_stream_in #(
     .WIDTH(128),
-    .DEPTH(4)
+    .DEPTH(2)
   ) u_ld_port (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .tvalid(ld_tvalid),
     .tready(ld_tready),
     .tdata(ld_tdata),
     .tlast(ld_tlast),
     .header_ok(ld_header_ok),
-    .accept(ld_accept),
+    .accept(),
     .in_packet(ld_in_packet),
     .in_packet_next(ld_in_packet_next),
     .empty(ld_empty),
@@ -150,6 +151,7 @@ module fme_north
   fme_core_regs u_core_regs (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .preset_seen_n(preset_seen_n),
     .cfg_req(cfg_req),
     .cfg_abort_en_held(cfg_abort_en_held),
@@ -245,6 +247,7 @@ module fme_north
   fme_wr_driver u_wr_driver (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .qry_req(qry_wr_req),
     .qry_tile(qry_wr_tile),
     .qry_kind(qry_wr_kind),
@@ -271,6 +274,7 @@ module fme_north
   fme_collector u_collector (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .link_valid(link_valid),
     .link_last(link_last),
     .link_data(link_data),

@@ -1,4 +1,4 @@
-// Reset synchronizer; the pin drives the reset directly in test mode
+// Reset synchronizer, bypassed by the pin in test mode
 
 module fme_reset_sync (
   input  logic clk,

@@ -117,9 +117,12 @@ module fme_row_station
   // result buffers: west, east, below
   logic [2:0]       pop;
   logic [2:0][1:0]  count;
-  logic [64:0]      west_head;
-  logic [64:0]      east_head;
-  logic [67:0]      below_head;
+  logic [1:0][64:0] west_entries;
+  logic [1:0][64:0] east_entries;
+  logic [1:0][67:0] below_entries;
+  logic [1:0]       west_select;
+  logic [1:0]       east_select;
+  logic [1:0]       below_select;
 
   fme_fifo #(
     .WIDTH(65),
@@ -127,11 +130,13 @@ module fme_row_station
   ) u_west_buffer (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .push(west_rs_valid),
     .push_data({west_rs_last, west_rs_data}),
     .pop(pop[0]),
-    .head(west_head),
-    .count(count[0])
+    .count(count[0]),
+    .entries(west_entries),
+    .read_select(west_select)
   );
 
   fme_fifo #(
@@ -140,11 +145,13 @@ module fme_row_station
   ) u_east_buffer (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .push(east_rs_valid),
     .push_data({east_rs_last, east_rs_data}),
     .pop(pop[1]),
-    .head(east_head),
-    .count(count[1])
+    .count(count[1]),
+    .entries(east_entries),
+    .read_select(east_select)
   );
 
   fme_fifo #(
@@ -153,11 +160,13 @@ module fme_row_station
   ) u_below_buffer (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .push(below_valid),
     .push_data({below_tile, below_last, below_data}),
     .pop(pop[2]),
-    .head(below_head),
-    .count(count[2])
+    .count(count[2]),
+    .entries(below_entries),
+    .read_select(below_select)
   );
 
   // packet selection, round robin after the source served last
@@ -215,17 +224,21 @@ module fme_row_station
     end
   end
 
-  // link register
-  always_ff @(posedge clk) begin
-    if (pick[2]) begin
-      {up_tile, up_last, up_data} <= below_head;
-    end else if (pick[1]) begin
-      {up_last, up_data} <= east_head;
-      up_tile <= EAST_TILE;
-    end else begin
-      {up_last, up_data} <= west_head;
-      up_tile <= WEST_TILE;
+  // link register, one AND-OR over the heads of all three buffers
+  logic [67:0] up_next;
+
+  always_comb begin
+    up_next = '0;
+    for (int k = 0; k < 2; k++) begin
+      up_next = up_next
+                | ({68{pick[0] && west_select[k]}} & {WEST_TILE, west_entries[k]})
+                | ({68{pick[1] && east_select[k]}} & {EAST_TILE, east_entries[k]})
+                | ({68{pick[2] && below_select[k]}} & below_entries[k]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    {up_tile, up_last, up_data} <= up_next;
   end
 
 endmodule

@@ -87,6 +87,7 @@ module fme_top
   fme_apb u_apb (
     .pclk(pclk),
     .rst_n(apb_rst_n),
+    .test_mode(test_mode),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),
@@ -132,6 +133,7 @@ module fme_top
   fme_north u_north (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .preset_seen_n(preset_seen_n),
     .qry_tvalid(qry_tvalid),
     .qry_tready(qry_tready),

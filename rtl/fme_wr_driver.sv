@@ -5,6 +5,7 @@ module fme_wr_driver
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
 
   input  logic                  qry_req,
   input  logic [2:0]            qry_tile,
@@ -58,13 +59,22 @@ module fme_wr_driver
   end
 
   // bus register, loaded only with a beat so that the slices downstream stay quiet
-  always_ff @(posedge clk) begin
-    if (ld_grant) begin
+  logic bus_clk;
+
+  fme_clkgate u_clkgate (
+    .clk(clk),
+    .en(ld_grant || qry_grant),
+    .test_en(test_mode),
+    .gclk(bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    if (ld_req) begin
       bus_tile <= ld_tile;
       bus_kind <= WR_STORE;
       bus_addr <= ld_addr;
       bus_data <= ld_data;
-    end else if (qry_grant) begin
+    end else begin
       bus_tile <= qry_tile;
       bus_kind <= qry_kind;
       bus_addr <= qry_addr;

@@ -1,5 +1,5 @@
 // Crossbar at the centre of the spine. Each lane's requests wait in a queue of
-// XBAR_QUEUE_DEPTH entries; every cycle a tile offers one lane's head, alternating
+// XBAR_QUEUE_DEPTH entries. Every cycle a tile offers one lane's head, alternating
 // between its lanes, and each bank's round-robin arbiter grants one offer, so no
 // tile gets two grants in a cycle. After the grant the path is fixed: granted
 // request register (edge 2), the target tile (edges 3 to 5), the bank data register
@@ -52,6 +52,7 @@ module fme_xbar
       ) u_queue (
         .clk(clk),
         .rst_n(rst_n),
+        .test_mode(test_mode),
         .push(push),
         .push_data({xi_req_bank[t], xi_req_addr[t]}),
         .pop(queue_pop[t][l]),

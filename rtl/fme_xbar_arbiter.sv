@@ -1,4 +1,4 @@
-// Round-robin arbiter of one bank; priority starts after the last winner
+// Round-robin arbiter of one bank, with priority starting after the last winner
 
 module fme_xbar_arbiter #(
   parameter int WIDTH = 8

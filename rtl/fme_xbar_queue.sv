@@ -1,4 +1,4 @@
-// Request queue of one lane at the crossbar centre; the head is always entry 0
+// Request queue of one lane at the crossbar centre, with its head always in entry 0
 
 module fme_xbar_queue #(
   parameter int DEPTH = 4,
@@ -6,6 +6,7 @@ module fme_xbar_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -19,8 +20,8 @@ module fme_xbar_queue #(
   assign head_valid = valid[0];
   assign head_data = entry[0];
 
-  // Both outcomes are prepared and pop, which comes late from the arbiter, only
-  // selects between them.
+  // pop comes late from the arbiter, so both next states are prepared and pop
+  // only selects between them
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic             valid_below;
     logic             valid_above;
@@ -55,13 +56,22 @@ module fme_xbar_queue #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (pop) begin
-        entry[k] <= write_shift ? push_data : entry_above;
-      end else if (write_stay) begin
-        entry[k] <= push_data;
-      end
+    // entries load on a gated clock, and pop only steers the data
+    logic             entry_clk;
+    logic [WIDTH-1:0] data;
+
+    fme_clkgate u_clkgate (
+      .clk(clk),
+      .en(pop || write_stay),
+      .test_en(test_mode),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= (pop && !write_shift) ? entry_above : push_data;
     end
+
+    assign entry[k] = data;
   end
 
 endmodule

@@ -3,8 +3,12 @@
 # core clock
 create_clock -name clk -period 1250 [get_ports clk]
 
-# test_mode and scan_en carry no case analysis here, so that functional and
-# shift paths are both timed at the core period and shift paths get hold repair.
+# test_mode is held low as in functional use, because free it would open the
+# reset bypass of the synchronizers as a crossing into every register.
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_en carries no case analysis, so that shift paths are timed at the core
+# period and get hold repair along with the functional ones.
 
 source constraints/fme_tile/environment.sdc
 source constraints/fme_tile/budgets.sdc

@@ -32,8 +32,12 @@ set_output_delay {*}$outside -min 0 [get_ports thru_out_*]
 # test controls and the core-clock scan chains (tiles 0 to 63, top 64 to 72)
 set_input_delay {*}$outside -max 500 [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
-set core_scan_in [get_ports -regexp {scan_in\[([0-9]|[1-6][0-9]|7[0-2])\]}]
-set core_scan_out [get_ports -regexp {scan_out\[([0-9]|[1-6][0-9]|7[0-2])\]}]
+set core_chains {}
+for {set chain 0} {$chain < 73} {incr chain} {
+  lappend core_chains $chain
+}
+set core_scan_in [get_ports [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]
+set core_scan_out [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]
 set_input_delay {*}$outside -max 500 $core_scan_in
 set_input_delay {*}$outside -min 0 $core_scan_in
 set_output_delay {*}$outside -max 600 $core_scan_out

@@ -1,10 +1,12 @@
 # fme_top settings by stage
 
 # synthesis
+SYNTH_HIERARCHY := 1
 DESIGN := fme_top
 BLOCKS := fme_tile
 BLOCK_LIBS := build/fme_tile/fme_tile_typical.lib
-MACROS :=
+# The kit macros are known to synthesis, since the wrappers are read with the rest of rtl/.
+MACROS := fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
 
 # floorplan
 BLOCK_LEFS := build/fme_tile/fme_tile.lef
