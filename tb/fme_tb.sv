@@ -338,7 +338,10 @@ module fme_tb;
       $finish;
     end
     if (cycle - progress_cycle > 40000) begin
-      fail("watchdog: no transfer for 40000 cycles");
+      fail($sformatf("watchdog: no transfer for 40000 cycles, %0d queries without a result", live));
+      for (int k = 0; k < query_packets; k++) begin
+        if (query_state[k] == LIVE) $display("BENCH FAIL: query %0d (tag %04h) has no result", k, exp_tag(k));
+      end
       $finish;
     end
 

@@ -299,6 +299,111 @@ def with_values(base, pairs):
     return d
 
 
+def spread_query(rng, low=1, high=254):
+    """Query whose dimensions cover the biased exponents from low to high."""
+    exponents = [low + (high - low) * d // (fm.DIMS - 1) for d in range(fm.DIMS)]
+    rng.shuffle(exponents)
+    return [(rng.getrandbits(1) << 15) | (e << 7) | rng.getrandbits(7) for e in exponents]
+
+
+def bf16_exponent(bits):
+    return (bits >> 7) & 0xFF
+
+
+def nudge(rng, query, dims, steps=(1, 4)):
+    """Copy of a query with some dimensions moved by a few BF16 steps.
+
+    The steps keep the sign, so each moved dimension is an effective
+    subtraction of two close values, and a step across a power of two gives
+    exponents one apart.
+    """
+    c = list(query)
+    for d in dims:
+        magnitude = c[d] & 0x7FFF
+        step = rng.randint(*steps)
+        up = magnitude + step < fm.BF16_INF and (rng.random() < 0.5 or magnitude - step < 0x80)
+        c[d] = (c[d] & 0x8000) | (magnitude + step if up else magnitude - step)
+    return c
+
+
+def near_cancel(rng, slots, put, count):
+    """Candidates close to a query spread over the whole exponent range."""
+    query = spread_query(rng)
+    # a few steps at biased exponent 71 or more square to a normal FP32 value
+    usable = [d for d in range(fm.DIMS) if bf16_exponent(query[d]) >= 71]
+    # squares here land at FP32 exponents 190 and up, so their sums overflow
+    high = [d for d in usable if 160 <= bf16_exponent(query[d]) < 198]
+    indices = []
+    for k in range(count):
+        index = slots.take()
+        if k % 4 == 3:
+            dims = rng.sample(high, rng.randrange(2, 7))
+        else:
+            dims = rng.sample(usable, rng.choice((1, 1, 2, 3)))
+        put(index, nudge(rng, query, dims))
+        indices.append(index)
+
+    # each high dimension lowered by the most steps whose square stays finite,
+    # added until the sum overflows, and the same set less one
+    largest = {}
+    for d in usable:
+        for step in range(1, 128):
+            square = fm.square_term(query[d], query[d] - step)
+            if square == fm.FP32_INF:
+                break
+            largest[d] = (square, step)
+    ranked = sorted(largest, key=lambda d: -largest[d][0])
+    for size in range(2, len(ranked)):
+        lowered = with_values(query, {d: query[d] - largest[d][1] for d in ranked[:size]})
+        if fm.distance(query, lowered) == fm.FP32_INF:
+            for dims in (ranked[:size], ranked[1:size]):
+                index = slots.take()
+                put(index, with_values(query, {d: query[d] - largest[d][1] for d in dims}))
+                indices.append(index)
+            break
+    return query, indices
+
+
+def _tie_down(a, b):
+    """True when the exact FP32 sum a + b lies halfway and rounds down to even."""
+    na, ea = fm.fp32_exact(a)
+    nb, eb = fm.fp32_exact(b)
+    if na == 0 or nb == 0:
+        return False
+    low = min(ea, eb)
+    total = (na << (ea - low)) + (nb << (eb - low))
+    shift = total.bit_length() - 24
+    if shift <= 0:
+        return False
+    return total & ((1 << shift) - 1) == 1 << (shift - 1) and not (total >> shift) & 1
+
+
+def adder_ties(rng, per_adder=8):
+    """Descriptors whose one nonzero beat has a halfway sum in one adder.
+
+    Against a zero query the distance is the rounded beat sum. The pairs are
+    (dims 0 and 1), (2 and 3) and the beat sum of dims 0 and 2, and the
+    smaller square takes trailing-zero counts from 12 to 23.
+    """
+    small = [0x80, 0x84, 0x88, 0x8C, 0x90, 0xA0, 0xC0, 0xC4, 0xC8]
+    found = []
+    for first, second in ((0, 1), (2, 3), (0, 2)):
+        pairs = []
+        for apart in range(1, 14):
+            for m_small in small:
+                b = ((127 - apart) << 7) | (m_small & 0x7F)
+                offset_large = rng.randrange(0x80)
+                for k in range(0x80):
+                    a = (127 << 7) | ((offset_large + k) & 0x7F)
+                    if _tie_down(fm.square_term(a, 0), fm.square_term(b, 0)):
+                        pairs.append((a, b))
+                        break
+        for a, b in rng.sample(pairs, min(per_adder, len(pairs))):
+            beat = rng.randrange(fm.BEATS)
+            found.append(with_values([0] * fm.DIMS, {4 * beat + first: a, 4 * beat + second: b}))
+    return found
+
+
 class Slots:
     """Hands out store indices spread over the banks."""
 
@@ -339,6 +444,10 @@ def malformed_query(case, descriptor, indices, kind, rng):
     elif kind == "missing":
         beats[-1] = (beats[-1][0], False)
         beats += [(rng.getrandbits(128) & _valid_entries(), False), (0, True)]
+    elif kind == "missing_bad":
+        # the dropped beats hold indices over 511, which must not count
+        beats[-1] = (beats[-1][0], False)
+        beats += [(int("ffff" * 8, 16), False), (int("0200" * 8, 16), True)]
     return beats
 
 
@@ -598,6 +707,37 @@ def directed():
                  + rng.sample(rounding, 2))
     case.wait_results()
     case.check_counters()
+
+    # close values over the whole exponent range, and sums near the top
+    case.stall(0, 0, 0)
+    items = []
+    wide, close = near_cancel(rng, slots, put, 40)
+    case.load_many(items)
+    for _ in range(32):
+        case.ask(wide, rng.sample(close, 12))
+    case.ask(wide, close)
+    case.wait_results()
+
+    # halfway sums in the pair and beat adders
+    items = []
+    ties = []
+    for descriptor in adder_ties(rng):
+        ties.append(slots.take())
+        put(ties[-1], descriptor)
+    case.load_many(items)
+    for _ in range(6):
+        shuffled = rng.sample(ties, len(ties))
+        for k in range(0, len(shuffled), 2):
+            case.ask(special_query, shuffled[k:k + 2])
+    case.wait_results()
+
+    # missing tlast, the dropped beats full of bad indices
+    case.stall(20, 20, 30)
+    for n in (1, 5, 8, 9, 16, 23):
+        case.query(malformed_query(case, query, [p["n1"]] * (n - 1) + [p["W1"]], "missing_bad", rng))
+        case.ask(query, [p["W2"], p["n1"]])
+    case.wait_results()
+    case.check_counters()
     case.write()
 
 
@@ -671,6 +811,22 @@ def random_run(seed):
         case.load(rng.choice(scratch), gauss(rng))
         for _ in range(3):
             one_query()
+
+    # close values over the whole exponent range; a separate generator keeps
+    # the traffic above as it was
+    extra = random.Random(1000 + seed)
+    fresh = []
+
+    def put(index, descriptor):
+        store[index] = descriptor
+        fresh.append((index, descriptor))
+
+    case.stall(20, 20, 40)
+    wide, close = near_cancel(extra, slots, put, 24)
+    case.load_many(fresh)
+    for _ in range(24):
+        n = extra.randrange(1, 30)
+        case.ask(wide, [extra.choice(close) if extra.random() < 0.7 else extra.choice(base) for _ in range(n)])
     case.wait_results()
     case.check_counters()
     case.write()
@@ -741,6 +897,21 @@ def order():
     case.load(target, offset(rng, query, (0.015,) * 4))
     for _ in range(6):
         case.ask(query, [target] + [rng.choice(pool) for _ in range(40)])
+    case.wait_results()
+    case.check_counters()
+
+    # res_tready held low while every tile finishes both of its queries, so
+    # that every buffer on the result path fills, then released
+    for count, hold in ((24, 3000), (40, 1500), (16, 800)):
+        case.stall(0, 0, 100)
+        for _ in range(count):
+            case.ask(query, [rng.choice(pool) for _ in range(rng.randrange(1, 5))])
+        case.delay(hold)
+        case.stall(0, 0, 0)
+        case.wait_results()
+    case.stall(10, 0, 97)
+    for _ in range(40):
+        case.ask(query, [rng.choice(pool) for _ in range(rng.randrange(0, 3))])
     case.wait_results()
     case.check_counters()
     case.write()
