@@ -49,29 +49,30 @@ endef
 define level
 $(1)_BUILD := build/$(1)
 $(1)_CONFIG := flow/config/$(1).mk
+$(1)_SDC := $$(wildcard constraints/$(1)/*.sdc)
 
 $$($(1)_BUILD)/stamps/synth: $$(RTL_FILES) flow/synth.tcl flow/clkgate_map.v $$($(1)_CONFIG) $$($(1)_BLOCK_LIBS) FORCE
 	$$(call stamp,$$(VT_ORDER) $$(DONT_USE) $$(CLOCK_PERIOD_PS))
 $$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/stamps/synth
 	$$(call run,1_synth,$$(YOSYS) -c flow/synth.tcl)
 
-$$($(1)_BUILD)/stamps/floorplan: $$($(1)_BUILD)/1_synth.v $$(LOAD_FILES) flow/link.tcl flow/floorplan.py flow/macros.py flow/pins.py $$(wildcard constraints/$(1)/*.sdc) $$($(1)_CONFIG) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_SLOW_LIBS) FORCE
+$$($(1)_BUILD)/stamps/floorplan: $$($(1)_BUILD)/1_synth.v $$(LOAD_FILES) flow/link.tcl flow/floorplan.py flow/macros.py flow/pins.py $$($(1)_SDC) $$($(1)_CONFIG) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_SLOW_LIBS) FORCE
 	$$(call stamp,$$(THREADS))
 $$($(1)_BUILD)/2_floorplan.odb: $$($(1)_BUILD)/stamps/floorplan
 	$$(call run,2_1_link,$$(OPENROAD) flow/link.tcl)
 	$$(call run,2_2_floorplan,$$(OPENROAD_PYTHON) flow/floorplan.py)
 
-$$($(1)_BUILD)/stamps/pdn: $$($(1)_BUILD)/2_floorplan.odb $$(LOAD_FILES) flow/pdn.tcl flow/pdn/$(1).tcl FORCE
+$$($(1)_BUILD)/stamps/pdn: $$($(1)_BUILD)/2_floorplan.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) flow/pdn.tcl flow/pdn/$(1).tcl FORCE
 	$$(call stamp,$$(THREADS))
 $$($(1)_BUILD)/3_pdn.odb: $$($(1)_BUILD)/stamps/pdn
 	$$(call run,3_pdn,$$(OPENROAD) flow/pdn.tcl)
 
-$$($(1)_BUILD)/stamps/gpl: $$($(1)_BUILD)/3_pdn.odb $$(LOAD_FILES) flow/gpl.tcl $$($(1)_CONFIG) FORCE
+$$($(1)_BUILD)/stamps/gpl: $$($(1)_BUILD)/3_pdn.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) flow/gpl.tcl $$($(1)_CONFIG) FORCE
 	$$(call stamp,$$(THREADS))
 $$($(1)_BUILD)/4_gpl.odb: $$($(1)_BUILD)/stamps/gpl
 	$$(call run,4_gpl,$$(OPENROAD) flow/gpl.tcl)
 
-$$($(1)_BUILD)/stamps/place: $$($(1)_BUILD)/4_gpl.odb $$(LOAD_FILES) flow/place.tcl flow/image.tcl FORCE
+$$($(1)_BUILD)/stamps/place: $$($(1)_BUILD)/4_gpl.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) flow/place.tcl flow/image.tcl FORCE
 	$$(call stamp,$$(THREADS))
 $$($(1)_BUILD)/5_place.odb: $$($(1)_BUILD)/stamps/place
 	$$(call run,5_place,$$(OPENROAD) flow/place.tcl)
@@ -116,7 +117,7 @@ $(eval $(call level,fme_top,top))
 # tile abstract, one corner a session
 TILE_VIEWS := build/fme_tile/fme_tile.lef $(foreach corner,slow fast typical,build/fme_tile/fme_tile_$(corner).lib)
 
-build/fme_tile/stamps/abstract: build/fme_tile/5_place.odb flow/abstract.tcl constraints/fme_tile/abstract.sdc $(LOAD_FILES) FORCE
+build/fme_tile/stamps/abstract: build/fme_tile/5_place.odb flow/abstract.tcl $(fme_tile_SDC) $(LOAD_FILES) FORCE
 	$(call stamp,$(THREADS))
 $(TILE_VIEWS) &: build/fme_tile/stamps/abstract
 	$(call run,6_abstract_slow,env CORNER=slow $(OPENROAD) flow/abstract.tcl)
@@ -132,3 +133,23 @@ build/fme_top/stamps/floorplan: build/fme_tile/fme_tile.lef build/fme_tile/fme_t
 
 clean:
 	rm -rf build/fme_tile build/fme_top
+
+# continuous integration: function checks at both levels, the tile through
+# global placement with its floorplan check, and the early constraint checks
+CI_OUT := build/ci
+
+.PHONY: ci ci-top-function ci-tile-function ci-tile-flow ci-top-early
+ci: ci-top-function ci-tile-function ci-tile-flow ci-top-early
+
+ci-top-function:
+	signoff run signoff/fme_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/fme_top
+
+ci-tile-function:
+	signoff run signoff/fme_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/fme_tile
+
+ci-tile-flow: build/fme_tile/4_gpl.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --level fme_tile --db build/fme_tile/4_gpl.odb
+	signoff run signoff/fme_tile.toml --early build/fme_tile/4_gpl.odb --out $(CI_OUT)/fme_tile.early
+
+ci-top-early: build/fme_top/1_synth.v
+	signoff run signoff/fme_top.toml --early build/fme_top/1_synth.v --out $(CI_OUT)/fme_top.early

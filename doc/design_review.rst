@@ -41,8 +41,8 @@ R1 to R17 come from the first review and S1 to S6 from the second.
      - serious
      - Accumulator chosen by beat parity, segments counted in beats, a valid
        bit through every stage.
-     - bench ``test=random`` seeds (contention and back-pressure, bit-exact)
-       and the rounding case in ``test=directed``
+     - bench ``test=random`` with seeds 1 and 2 (contention and back-pressure,
+       bit-exact) and the rounding case in ``test=directed``
    * - R4
      - One query at a time on the write bus took 33 cycles, capping short
        lists at about 23 dimensions per cycle.
@@ -72,23 +72,23 @@ R1 to R17 come from the first review and S1 to S6 from the second.
      - serious
      - ``apb_pready`` is low while the APB side's synchronized reset is
        active; the minimum reset length is specified.
-     - bench reset runs (access during and in the first cycle after the APB
-       reset)
+     - bench ``test=reset_apb`` (an access during the APB reset and in the
+       first cycle after it)
    * - R8
      - Per-bit synchronizers let a multi-bit configuration reach the core
        half-changed.
      - serious
      - The configuration is copied whole on a request toggle with an
        acknowledge, and sent again after a core reset.
-     - bench configuration race run (writes racing query starts in each
-       cycle of the transfer)
+     - bench ``test=config`` (writes racing query headers at 40 offsets) and
+       ``test=reset_core`` (a core reset swept over a transfer)
    * - R9
      - A descriptor rewritten during a query gave a distance over a mix of
        old and new words.
      - serious
      - Loads and queries are ordered by acceptance. A waiting load stops
        query headers until the queries in flight finish.
-     - bench ``test=loads``
+     - bench ``test=order``
    * - R10
      - A full candidate queue stopped the shared write bus mid-packet for
        thousands of cycles.
@@ -96,13 +96,14 @@ R1 to R17 come from the first review and S1 to S6 from the second.
      - Two indices a queue entry, at most 256 candidates a query, a query
        dispatched only to a tile with a free query buffer and its queue half,
        error results for malformed packets, separate store credits.
-     - bench ``test=loads`` (256-candidate queries at every tile with a load
+     - bench ``test=order`` (256-candidate queries at every tile with a load
        waiting) and ``test=directed`` (malformed packets)
    * - R11
      - A core reset alone dropped through-bus beats.
      - minor
      - The through-bus has no reset and ignores both resets.
-     - bench through-bus run (``rst_n`` alone during traffic)
+     - bench ``test=thru`` (``rst_n`` alone during traffic), and the
+       through-bus check in every run
    * - R12
      - Four bank SRAMs could not sit along the tile's outer edge.
      - serious
@@ -127,7 +128,8 @@ R1 to R17 come from the first review and S1 to S6 from the second.
      - The throughput goal failed with one lane a tile.
      - minor
      - The goal is 16 x ``LANES`` dimensions per cycle.
-     - bench ``test=workload`` at the chosen ``LANES``
+     - bench ``test=workload`` at the chosen ``LANES`` (27.45 with one lane,
+       against 16 x ``LANES`` = 16)
    * - R16
      - Crossbar hops were longer than stated (about 360 um).
      - minor
@@ -156,13 +158,14 @@ R1 to R17 come from the first review and S1 to S6 from the second.
      - serious
      - ``rs_ready`` replaced by a registered ``rs_credit``, with a two-beat
        buffer per tile at its row station.
-     - bench random runs (``res_tready`` back-pressure, each result exactly
-       once)
+     - bench ``test=random`` and ``test=order`` (``res_tready`` held low for
+       up to 3,000 cycles, each result exactly once)
    * - S3
      - One ``wr_credit`` wire could not return two separate credit pools.
      - serious
      - ``wr_credit[1:0]``, one bit for each pool.
-     - bench ``test=loads`` (loads and queries to one tile in turn)
+     - bench ``test=order`` and ``test=random`` (loads and queries to one tile
+       in turn)
    * - S4
      - Output budgets left out the clock's insertion delay, so through-bus
        stage 3 missed its 690 ps output delay by over 100 ps.
@@ -183,4 +186,5 @@ R1 to R17 come from the first review and S1 to S6 from the second.
      - serious
      - The APB side sends the configuration once after its reset, so the
        core always takes the defaults.
-     - bench reset runs (one and two ``CTRL`` writes before the APB reset)
+     - bench ``test=reset_apb`` (one, two and three ``CTRL`` writes before the
+       APB reset)

@@ -30,9 +30,18 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fme_tile"
-lef = "build/fme_tile/views/fme_tile.lef"
+lef = "build/fme_tile/fme_tile.lef"
 gds = "build/fme_tile/6_final.gds"
-lib = { slow = "build/fme_tile/views/fme_tile_slow.lib", fast = "build/fme_tile/views/fme_tile_fast.lib", typical = "build/fme_tile/views/fme_tile_typical.lib" }
+lib = { slow = "build/fme_tile/fme_tile_slow.lib", fast = "build/fme_tile/fme_tile_fast.lib", typical = "build/fme_tile/fme_tile_typical.lib" }
+
+# Ports that the specification's budgets leave out (clocks, resets, test
+# and scan ports, and every port in scan shift) get the stream budgets.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
 
 # asynchronous inputs and clock crossings
 [[crossing]]
