@@ -117,22 +117,26 @@ module fme_row_station
   // result buffers: west, east, below
   logic [2:0]       pop;
   logic [2:0][1:0]  count;
-  logic [1:0][64:0] west_entries;
-  logic [1:0][64:0] east_entries;
+  logic [1:0][56:0] west_entries;
+  logic [1:0][56:0] east_entries;
   logic [1:0][67:0] below_entries;
   logic [1:0]       west_select;
   logic [1:0]       east_select;
   logic [1:0]       below_select;
 
+  // Bits 47:41 and 31 of every result beat are zero by the result format
+  // (reserved bits and the sign of a distance), so the tile drives them from
+  // ties. We leave them out of the buffers and put the zeros back at the
+  // link, because a flop fed by a tie has no timing path.
   fme_fifo #(
-    .WIDTH(65),
+    .WIDTH(57),
     .DEPTH(2)
   ) u_west_buffer (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
     .push(west_rs_valid),
-    .push_data({west_rs_last, west_rs_data}),
+    .push_data({west_rs_last, west_rs_data[63:48], west_rs_data[40:32], west_rs_data[30:0]}),
     .pop(pop[0]),
     .count(count[0]),
     .entries(west_entries),
@@ -140,14 +144,14 @@ module fme_row_station
   );
 
   fme_fifo #(
-    .WIDTH(65),
+    .WIDTH(57),
     .DEPTH(2)
   ) u_east_buffer (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
     .push(east_rs_valid),
-    .push_data({east_rs_last, east_rs_data}),
+    .push_data({east_rs_last, east_rs_data[63:48], east_rs_data[40:32], east_rs_data[30:0]}),
     .pop(pop[1]),
     .count(count[1]),
     .entries(east_entries),
@@ -226,13 +230,20 @@ module fme_row_station
 
   // link register, one AND-OR over the heads of all three buffers
   logic [67:0] up_next;
+  logic [1:0][67:0] west_beat;
+  logic [1:0][67:0] east_beat;
+
+  for (genvar k = 0; k < 2; k++) begin : g_beat
+    assign west_beat[k] = {WEST_TILE, west_entries[k][56:40], 7'd0, west_entries[k][39:31], 1'b0, west_entries[k][30:0]};
+    assign east_beat[k] = {EAST_TILE, east_entries[k][56:40], 7'd0, east_entries[k][39:31], 1'b0, east_entries[k][30:0]};
+  end
 
   always_comb begin
     up_next = '0;
     for (int k = 0; k < 2; k++) begin
       up_next = up_next
-                | ({68{pick[0] && west_select[k]}} & {WEST_TILE, west_entries[k]})
-                | ({68{pick[1] && east_select[k]}} & {EAST_TILE, east_entries[k]})
+                | ({68{pick[0] && west_select[k]}} & west_beat[k])
+                | ({68{pick[1] && east_select[k]}} & east_beat[k])
                 | ({68{pick[2] && below_select[k]}} & below_entries[k]);
     end
   end

@@ -108,7 +108,7 @@ module fme_top
     .snap_ack(snap_ack)
   );
 
-  // write bus down the spine: stage 0 is the north station's register
+  // write bus down the spine, stage 0 in the north station
   logic [ROWS:0]                  bus_valid;
   logic [ROWS:0][2:0]             bus_tile;
   logic [ROWS:0][1:0]             bus_kind;
@@ -116,7 +116,7 @@ module fme_top
   logic [ROWS:0][127:0]           bus_data;
   logic [ROWS:0][TILES-1:0][1:0]  credit_chain;
 
-  // result links up the spine: link r leaves station r northwards, link ROWS is tied off
+  // result links up the spine, link r leaving station r and link ROWS tied off
   logic [ROWS:0]                  link_valid;
   logic [ROWS:0]                  link_last;
   logic [ROWS:0][63:0]            link_data;

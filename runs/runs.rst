@@ -1,0 +1,49 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is setup at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates and 40 ps of setup
+uncertainty, from the stage's own report. Hold, overflow and DRC are given
+once the run reaches clock tree synthesis and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - sizing
+     - fme_tile
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 9,620 (``LANES`` = 1), 12,299 (``LANES`` = 2)
+   * - first placement
+     - fme_tile
+     - detailed placement
+     - +246
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,776 cells and macros in a 17,968 core (54%)
+   * - first placement
+     - fme_top
+     - detailed placement
+     - +88 (``clk``), +5,058 (``pclk``)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 153,782 with tiles, in a 217,831 core
+
+The records: ``sizing.rst`` and ``first_placement.rst``.
