@@ -8,13 +8,12 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
-VT_ORDER := LVT RVT SLVT
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 CLOCK_PERIOD_PS := 1250
 ABC_DRIVER := BUFx2_ASAP7_75t_L
 ABC_LOAD_FF := 3.898
 
-export FLOW_HOME PLATFORM_DIR THREADS VT_ORDER DONT_USE CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF
+export FLOW_HOME PLATFORM_DIR THREADS DONT_USE CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF
 export TMPDIR := /tmp
 
 YOSYS := yosys
@@ -49,7 +48,7 @@ endef
 define level
 $(1)_BUILD := build/$(1)
 $(1)_CONFIG := flow/config/$(1).mk
-$(1)_SDC := $$(wildcard constraints/$(1)/*.sdc)
+$(1)_SDC := $$(filter-out %/abstract.sdc,$$(wildcard constraints/$(1)/*.sdc))
 
 $$($(1)_BUILD)/stamps/synth: $$(RTL_FILES) flow/synth.tcl flow/clkgate_map.v $$($(1)_CONFIG) $$($(1)_BLOCK_LIBS) FORCE
 	$$(call stamp,$$(VT_ORDER) $$(DONT_USE) $$(CLOCK_PERIOD_PS))
@@ -101,7 +100,7 @@ $$(foreach name,$$(SETTINGS),$$(eval build/$(1)/%: export $$(name) = $$($(1)_$$(
 endef
 
 # level settings, each copied under the level's prefix
-SETTINGS := SYNTH_HIERARCHY IMAGE_RESOLUTION BLOCKS BLOCK_LIBS BLOCK_LEFS MACROS CORE_UTILIZATION ASPECT_RATIO PIN_LAYER SUPPLY_PIN_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SPINE_WIDTH TILE_CHANNEL NORTH_BAND
+SETTINGS := VT_ORDER SYNTH_HIERARCHY IMAGE_RESOLUTION BLOCKS BLOCK_LIBS BLOCK_LEFS MACROS CORE_UTILIZATION ASPECT_RATIO PIN_LAYER SUPPLY_PIN_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SPINE_WIDTH TILE_CHANNEL NORTH_BAND
 $(foreach name,$(SETTINGS),$(eval $(name) :=))
 include flow/config/fme_tile.mk
 $(foreach name,$(SETTINGS),$(eval fme_tile_$(name) := $($(name))))
@@ -117,7 +116,7 @@ $(eval $(call level,fme_top,top))
 # tile abstract, one corner a session
 TILE_VIEWS := build/fme_tile/fme_tile.lef $(foreach corner,slow fast typical,build/fme_tile/fme_tile_$(corner).lib)
 
-build/fme_tile/stamps/abstract: build/fme_tile/5_place.odb flow/abstract.tcl $(fme_tile_SDC) $(LOAD_FILES) FORCE
+build/fme_tile/stamps/abstract: build/fme_tile/5_place.odb flow/abstract.tcl constraints/fme_tile/abstract.sdc $(fme_tile_SDC) $(LOAD_FILES) FORCE
 	$(call stamp,$(THREADS))
 $(TILE_VIEWS) &: build/fme_tile/stamps/abstract
 	$(call run,6_abstract_slow,env CORNER=slow $(OPENROAD) flow/abstract.tcl)

@@ -53,7 +53,8 @@ tile the input buffer, about 20 um of wire and the port register's setup need
 about 100 ps of the 1250 - 40 - 600 = 610 ps left.
 
 An output such as ``xi_req_addr`` leaves the tile's port register and needs
-63 + 33 ps and a short wire to reach the pin, about 130 ps of its 610 ps.
+63 + 33 ps and a short wire to reach the pin. The placed tile shows about
+200 ps (``xi_req_addr[2]`` at 198 ps, ideal clock), well inside its 610 ps.
 Outside, the hop (270 ps), the centre queue's write select (about 150 ps) and
 the setup (16 ps) take about 440 ps of the 600 ps output budget.
 
@@ -111,6 +112,8 @@ Each input is driven by ``BUFx2_ASAP7_75t_L`` and each output loaded with
 (in ps) in both modes, and at 10 ns in shift mode they hold with a wide
 margin.
 
-The repeated-wire figure is an estimate. It is checked against the spine
-paths to and from the tile pins once the top is placed, and against flat
-timing with extracted parasitics at both corners.
+The repeated-wire figure is an estimate. The placed top agrees with it: the
+centre register ``u_xbar/xi_rsp_data[23]`` reaches the pin of ``u_tile_0``
+(row 0) at 302 ps with placement parasitics and ideal clocks, against the
+333 ps assumed and the 600 ps budget. Flat timing with extracted parasitics
+at both corners, after the clock trees, is the final check of these budgets.

@@ -365,3 +365,61 @@ tiles with the rows below, in turn, whole packets at a time.
 The through-bus has exactly three flops per bit: stage 1 near the north edge,
 stage 2 at the centre and stage 3 near the south edge. It has no reset. The
 data registers load only when ``valid`` is set, behind a clock gate.
+
+Floorplan
+---------
+
+The outline was fixed at the first placement from the tile's synthesized
+area. A tile holds 3,383 um2 of cells, 6,203 um2 of macros and about 110 um2
+of taps, so at 54% utilization its core is about 17,970 um2. The four bank
+SRAMs (16.72 x 84 um each, all pins on one side edge) stand in a row across
+the tile with a 10 um channel in front of each pin edge, which takes about
+107 um of the width, so we made the tile 120.15 um wide and 154.44 um tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - tile
+     - 120.15 x 154.44 um, signal pins on the edge facing the spine (M4, M5),
+       supply pins on M6
+   * - spine
+     - 70 um, between x = 127.3 and 197.2 um
+   * - channels between tiles
+     - 6 um (at most 10)
+   * - north band
+     - about 20 um across the die, for the interface logic and its pins
+   * - die
+     - 324.49 x 677.97 um (220,000 um2), twice as tall as wide
+   * - west tiles 0 to 3
+     - R0, north to south
+   * - east tiles 4 to 7
+     - MY, so their pins face west and keep the north-south order
+
+The die width is two tiles, two channels and the spine, and its height four
+tiles, three channels, the north band and a south band for the through-bus
+stage 3 and the scan ports. A crossbar hop from tile 0's northernmost pin to
+the far side of the spine is about 360 um, which a repeated wire on M5 or M7
+covers in one cycle (the tile's port budget note).
+
+Clocking
+--------
+
+``clk`` enters at the north edge above the spine. The top's tree runs a
+trunk down the spine with a tap for each tile row. A tile's ``clk`` pin is fed
+earlier than the spine registers that face it by the tile's own insertion
+delay, read from its timing model, so that the tile's boundary registers and
+those spine registers are clocked within 30 ps of each other at both corners.
+The SRAM clock pins hang on the register tree. ``pclk`` has its own small tree
+in the north band. In scan shift both clocks run at 10 ns through the same
+trees, and every clock gate is forced on by ``test_mode``.
+
+Output registers need an early clock, because an output budget counts from
+the clock edge at the pin. Through-bus stage 3 has 1,250 - 40 - 690 = 520 ps
+from the edge at ``clk`` to its output, and after about 80 ps of clock to
+output and output buffer its clock must arrive within about 440 ps. A trunk
+to the south edge (about 680 um at about 0.7 ps/um) would bring it at about
+475 ps, so stage 3 and every other output register get a maximum clock
+arrival (about 400 ps for stage 3) and early branches of the tree. This is
+checked by the sign-off port budgets once the tree is built.

@@ -107,12 +107,21 @@ module fme_tile
   logic [LANES-1:0]            retire_valid;
   logic [LANES-1:0]            retire_qbuf;
 
+  // Reset port register, like every other tile input. It delays the tile's
+  // reset by one cycle against the spine's, which the spine allows for
+  // because it sends nothing in its first cycles out of reset.
+  logic                        reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
 
   // Response port registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       rsp_valid <= 1'b0;
     end else begin
       rsp_valid <= xi_rsp_valid;
@@ -126,7 +135,7 @@ module fme_tile
 
   fme_write_unit u_write (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .test_mode        (test_mode),
     .wr_valid         (wr_valid),
     .wr_kind          (wr_kind),
@@ -154,7 +163,7 @@ module fme_tile
 
   fme_bank u_bank (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .xt_req_valid (xt_req_valid),
     .xt_req_addr  (xt_req_addr),
     .xt_rsp_data  (xt_rsp_data),
@@ -167,7 +176,7 @@ module fme_tile
 
   fme_query_ctrl u_query (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .control_valid    (control_valid),
     .control_discard  (control_discard),
     .control_tag      (control_tag),
@@ -188,7 +197,7 @@ module fme_tile
 
   fme_scheduler u_scheduler (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .commit_valid   (commit_valid),
     .commit_qbuf    (fill_qbuf),
     .query_count    (query_count),
@@ -212,7 +221,7 @@ module fme_tile
 
   fme_tracker u_tracker (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .test_mode    (test_mode),
     .upd_valid    (upd_valid),
     .upd_qbuf     (upd_qbuf),
@@ -231,7 +240,7 @@ module fme_tile
 
   fme_result u_result (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .test_mode     (test_mode),
     .release_valid (release_valid),
     .release_tag   (release_tag),
@@ -252,7 +261,7 @@ module fme_tile
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     fme_lane u_lane (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (reset_n),
       .iss_valid    (iss_valid[l]),
       .iss_tag      (iss_tag),
       .iss_word     (iss_word),

@@ -33,14 +33,17 @@ are on its east edge.
      - 54%
      - 71% (tiles included)
 
-The first top placement failed its own slack report by far, because the APB
-ports were read against the core clock. Lines from that report::
+The first top placement failed its own slack report by far. The APB
+registers were timed in 1.25 ns, and ``apb_pready``, which passes through
+the reset bypass multiplexer, fell under a 1.25 ns ``set_max_delay`` meant for
+the reset pins. Lines from that report::
 
     apb_pready (output)                  -3250.00 1336.24 -4586.24 (VIOLATED)
     u_apb/ctrl_abort_en$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L) 1233.64 1588.88 -355.24 (VIOLATED)
 
-The APB constraints were put on ``pclk`` and the crossings bounded by
-``set_max_delay``. After that the worst ``clk`` endpoint is the north
+With the APB interface constrained on ``pclk`` and only the crossings
+between the clocks and the reset pins bounded by ``set_max_delay``, the run
+that followed met setup, and its worst ``clk`` endpoint is the north
 station's in-flight count::
 
     u_north/in_flight[4]$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L) 1193.57 1105.11   88.46 (MET)

@@ -1,9 +1,4 @@
-"""Placed design against the floorplan and scan targets.
-
-Run under openroad -python, from the repository root:
-    openroad -python -exit scripts/check_floorplan.py [--level fme_tile] [--db FILE]
-Exits 1 on any miss, and on anything it cannot read.
-"""
+"""Placed design against the floorplan and scan targets, under openroad -python."""
 
 import argparse
 import os

@@ -1,6 +1,7 @@
 # fme_tile settings by stage
 
 # synthesis
+VT_ORDER := LVT RVT SLVT
 SYNTH_HIERARCHY := 0
 DESIGN := fme_tile
 BLOCKS :=

@@ -1,6 +1,9 @@
 # fme_top settings by stage
 
 # synthesis
+# SLVT left out: with it the spine took 36.8% SLVT cells against a 35%
+# limit, and its paths have over 100 ps of slack at placement.
+VT_ORDER := LVT RVT
 SYNTH_HIERARCHY := 1
 DESIGN := fme_top
 BLOCKS := fme_tile
