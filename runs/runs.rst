@@ -46,4 +46,24 @@ once the run reaches clock tree synthesis and routing.
      - not run
      - 153,782 with tiles, in a 217,831 core
 
-The records: ``sizing.rst`` and ``first_placement.rst``.
+   * - second placement
+     - fme_tile
+     - detailed placement
+     - +249
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,800 cells and macros (54.4%), SLVT 10.6% of cells
+   * - second placement
+     - fme_top
+     - detailed placement
+     - +44 (``clk``)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 154,202 with tiles, SLVT 0%
+
+The records: ``sizing.rst``, ``first_placement.rst`` and
+``second_placement.rst``.
