@@ -29,6 +29,10 @@ and once with ``LANES`` = 1, each from a copy of the same commit with only
      - 27.45
      - 26.30
 
+The top's own logic, synthesized with the tiles as instances (``make
+top-synth``), is 31,883 cells with two lanes a tile and 28,591 with one; the
+crossbar's request queues and credit paths shrink with the lanes.
+
 Lines from the synthesis reports::
 
     47607 1.23E+04 cells                      (LANES = 2)
