@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/fme_top/1_synth.v"
-odb = "build/fme_top/6_final.odb"
-gds = "build/fme_top/6_final.gds"
+odb = "build/fme_top/9_final.odb"
+gds = "build/fme_top/9_final.gds"
 
 # modes
 [[mode]]
@@ -31,7 +31,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fme_tile"
 lef = "build/fme_tile/fme_tile.lef"
-gds = "build/fme_tile/6_final.gds"
+gds = "build/fme_tile/9_final.gds"
 lib = { slow = "build/fme_tile/fme_tile_slow.lib", fast = "build/fme_tile/fme_tile_fast.lib", typical = "build/fme_tile/fme_tile_typical.lib" }
 
 # Ports that the specification's budgets leave out (clocks, resets, test
@@ -56,3 +56,25 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched by the flow after placement"
+
+# Coverage exclusions: code that no input reaches. An exclusion selects whole
+# lines, so a reachable arm on the same line leaves the count with it.
+[[coverage.exclude]]
+module = "fme_bank"
+text = ["if (!store_valid || !store_blocked)", "if (wait_count == 3'd7)"]
+reason = "a store waits only while a crossbar read holds its SRAM, and a load is accepted only when no query is in flight, so no store ever waits and the counter stays at zero (the reset arm on line 84 is covered)"
+
+[[coverage.exclude]]
+module = "fme_fp32_add"
+text = ["total_plus_one[25] ?"]
+reason = "total_plus_one is two 24-bit significands plus one, at most 2^25 - 1, so bit 25 is never set (the other arm of both lines is covered)"
+
+[[coverage.exclude]]
+module = "fme_dispatch"
+text = ["default: begin"]
+reason = "the state register holds one of the five enumerated codes from reset on, so no input leads to the others"
+
+[[coverage.exclude]]
+module = "fme_loader"
+text = ["default: begin"]
+reason = "the state register holds one of the three enumerated codes from reset on, so no input leads to the fourth"

@@ -33,6 +33,7 @@ module fme_tb;
   localparam int OP_LOAD_PARTIAL = 18;
   localparam int OP_JUNK = 19;
   localparam int OP_THRU = 20;
+  localparam int OP_TEST_MODE = 21;
 
   // query states
   localparam byte WAITING = 0;
@@ -52,6 +53,10 @@ module fme_tb;
   localparam logic [11:0] REG_QUERY_ERRORS = 12'h014;
   localparam logic [11:0] REG_LOAD_ERRORS = 12'h018;
   localparam logic [31:0] ID_VALUE = 32'h4746_4D45;
+
+  // minimum reset lengths
+  localparam int CORE_RESET_MIN = 16;
+  localparam int APB_RESET_MIN = 4;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -80,6 +85,7 @@ module fme_tb;
   logic apb_pready;
   logic apb_pslverr;
 
+  logic test_mode = 1'b0;
   logic thru_in_valid = 1'b0;
   logic [287:0] thru_in_data = '0;
   logic thru_out_valid;
@@ -115,7 +121,7 @@ module fme_tb;
     .thru_in_data(thru_in_data),
     .thru_out_valid(thru_out_valid),
     .thru_out_data(thru_out_data),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in({SCAN{1'b0}}),
     .scan_out(scan_out)
@@ -219,6 +225,12 @@ module fme_tb;
   logic [287:0] thru_last_valid [8];
   bit thru_any [8];
   int thru_latency = -1;
+
+  // test_mode at the last four clk edges, bit 0 the latest; with test_mode
+  // high every clock gate is on, so the through-bus data registers load in
+  // every cycle and the last valid beat is no longer held
+  logic [3:0] thru_test = '0;
+  bit thru_held = 1'b1;
 
   // figure
   bit figure_armed = 1'b0;
@@ -356,6 +368,7 @@ module fme_tb;
     if (!preset_n) preset_low_clk++;
     else preset_low_clk = 0;
 
+    thru_test = {thru_test[2:0], test_mode};
     check_thru();
     drive_thru();
     checking = junk_left == 0 && core_reset_done && apb_resets_done > 0;
@@ -560,12 +573,19 @@ module fme_tb;
     slot = int'((cycle - 4) % 8);
     if (thru_out_valid !== thru_sent[slot][288]) begin
       fail($sformatf("thru_out_valid %0b, expected %0b from three edges before", thru_out_valid, thru_sent[slot][288]));
+    end else if (thru_test[3:1] == 3'b111) begin
+      thru_held = 1'b0;
+      if (thru_out_data !== thru_sent[slot][287:0])
+        fail("thru_out_data is not the input of three edges before while test_mode forces the clock gates on");
+    end else if (thru_test[3:1] != 3'b000) begin
+      thru_held = 1'b0;
     end else if (thru_out_valid) begin
+      thru_held = 1'b1;
       latency = cycle - 1 - longint'(thru_out_data[31:0]);
       if (thru_latency < 0) thru_latency = int'(latency);
       if (thru_out_data !== thru_sent[slot][287:0])
         fail($sformatf("through-bus beat after %0d edges, expected after 3", latency));
-    end else if (thru_any[slot] && thru_out_data !== thru_last_valid[slot]) begin
+    end else if (thru_held && thru_any[slot] && thru_out_data !== thru_last_valid[slot]) begin
       fail("thru_out_data did not hold its last beat while valid was low");
     end
   endtask
@@ -763,6 +783,22 @@ module fme_tb;
     load_errors = 0;
   endtask
 
+  // Both resets are held around a window of test_mode, which forces every
+  // clock gate on and takes the resets straight from the pins, and each
+  // reset stays low for its minimum length after test_mode falls.
+  task automatic test_mode_window(int cycles);
+    apb_push(APB_RESET, 32'(cycles / 8 + APB_RESET_MIN + 2), 0, 0);
+    while (preset_n) @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_on = 1'b1;
+    repeat (2) @(negedge clk);
+    test_mode = 1'b1;
+    repeat (cycles) @(negedge clk);
+    test_mode = 1'b0;
+    core_reset(CORE_RESET_MIN);
+    wait_apb();
+  endtask
+
   task automatic check_counters();
     wait_results();
     // snapshots lag the core by up to 8 pclk cycles
@@ -866,6 +902,7 @@ module fme_tb;
           wait_apb();
         end
         OP_THRU: thru_percent = a;
+        OP_TEST_MODE: test_mode_window(a);
         default: begin
           fail($sformatf("unknown command %0d at %0d", op, pc - 1));
           $finish;

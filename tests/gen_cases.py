@@ -20,7 +20,7 @@ OPS = {
     "APB_WRITE": 9, "APB_READ": 10, "WAIT_APB": 11, "CORE_RESET": 12,
     "APB_RESET": 13, "CHECK_COUNTERS": 14, "FIGURE_START": 15,
     "FIGURE_END": 16, "QUERY_PARTIAL": 17, "LOAD_PARTIAL": 18, "JUNK": 19,
-    "THRU": 20,
+    "THRU": 20, "TEST_MODE": 21,
 }
 
 # APB command flags (bits of the address field)
@@ -183,6 +183,12 @@ class Case:
 
     def thru(self, percent):
         self.command("THRU", percent)
+
+    def test_mode(self, cycles):
+        # both resets are applied around the window
+        for record in self.loads[self.done:]:
+            record["maybe_cut"] = True
+        self.command("TEST_MODE", cycles)
 
     # output
 
@@ -362,6 +368,30 @@ def near_cancel(rng, slots, put, count):
                 indices.append(index)
             break
     return query, indices
+
+
+def binade_tie():
+    """Descriptor whose running total ties halfway below the next power of two.
+
+    Against a zero query, segment 0 sums to 2 - 2^-12 and segment 1 to
+    2^-12 - 2^-24, so T1 is exactly 2 - 2^-24 and rounds up to 2 with a carry
+    out of the rounding increment. Every square is a power of two: an even
+    power from one dimension, an odd power from two equal ones.
+    """
+    def dims(exponents):
+        values = []
+        for e in exponents:
+            if e % 2 == 0:
+                values.append(fm.bf16_from_float(2.0 ** (e // 2)))
+            else:
+                values += [fm.bf16_from_float(2.0 ** ((e - 1) // 2))] * 2
+        return values
+
+    d = [0] * fm.DIMS
+    for g, exponents in enumerate((range(0, -13, -1), range(-13, -25, -1))):
+        values = dims(exponents)
+        d[32 * g:32 * g + len(values)] = values
+    return d
 
 
 def _tie_down(a, b):
@@ -736,6 +766,26 @@ def directed():
     for n in (1, 5, 8, 9, 16, 23):
         case.query(malformed_query(case, query, [p["n1"]] * (n - 1) + [p["W1"]], "missing_bad", rng))
         case.ask(query, [p["W2"], p["n1"]])
+    case.wait_results()
+    case.check_counters()
+
+    # a running total rounding up into the next binade, once on every tile
+    case.stall(0, 0, 0)
+    items = []
+    carry = slots.take()
+    put(carry, binade_tie())
+    case.load_many(items)
+    assert fm.distance(special_query, store[carry]) == 0x4000_0000
+    for k in range(8):
+        case.ask(special_query, [carry, plain] if k % 2 else [plain, carry])
+    case.wait_results()
+
+    # header-only packets while the north station's two result slots are full
+    case.stall(0, 0, 100)
+    for _ in range(6):
+        case.query(malformed_query(case, special_query, [], "early_header", rng))
+    case.delay(300)
+    case.stall(0, 0, 0)
     case.wait_results()
     case.check_counters()
     case.write()
@@ -1113,6 +1163,11 @@ def thru():
         case.delay(100)
         case.wait_results()
     case.thru(50)
+
+    # test_mode with both resets held, then traffic again
+    case.test_mode(48)
+    traffic(case, rng, query, pool, 4, sizes=(1, 10))
+    case.wait_results()
     case.check_counters()
     case.write()
 
