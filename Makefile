@@ -13,7 +13,8 @@ CLOCK_PERIOD_PS := 1250
 ABC_DRIVER := BUFx2_ASAP7_75t_L
 ABC_LOAD_FF := 3.898
 
-export FLOW_HOME PLATFORM_DIR THREADS DONT_USE CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PLATFORM_DIR PYTHON_EXE THREADS DONT_USE CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF
 export TMPDIR := /tmp
 
 YOSYS := yosys
@@ -25,7 +26,7 @@ RTL_FILES := rtl/fme_pkg.sv $(filter-out rtl/fme_pkg.sv,$(sort $(wildcard rtl/*.
 LOAD_FILES := flow/load.tcl flow/checks.tcl
 
 .PHONY: all clean FORCE
-all: tile-place top-place
+all: tile-final top-final
 
 FORCE:
 
@@ -50,32 +51,57 @@ $(1)_BUILD := build/$(1)
 $(1)_CONFIG := flow/config/$(1).mk
 $(1)_SDC := $$(filter-out %/abstract.sdc,$$(wildcard constraints/$(1)/*.sdc))
 
-$$($(1)_BUILD)/stamps/synth: $$(RTL_FILES) flow/synth.tcl flow/clkgate_map.v $$($(1)_CONFIG) $$($(1)_BLOCK_LIBS) FORCE
-	$$(call stamp,$$(VT_ORDER) $$(DONT_USE) $$(CLOCK_PERIOD_PS))
+$$($(1)_BUILD)/stamps/synth: $$(RTL_FILES) flow/synth.tcl flow/clkgate_map.v $$($(1)_BLOCK_LIBS) FORCE
+	$$(call stamp,$$(DONT_USE) $$(CLOCK_PERIOD_PS) $$($(1)_VT_ORDER) $$($(1)_SYNTH_HIERARCHY) $$($(1)_MACROS) $$($(1)_BLOCKS))
 $$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/stamps/synth
 	$$(call run,1_synth,$$(YOSYS) -c flow/synth.tcl)
 
-$$($(1)_BUILD)/stamps/floorplan: $$($(1)_BUILD)/1_synth.v $$(LOAD_FILES) flow/link.tcl flow/floorplan.py flow/macros.py flow/pins.py $$($(1)_SDC) $$($(1)_CONFIG) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_SLOW_LIBS) FORCE
-	$$(call stamp,$$(THREADS))
+$$($(1)_BUILD)/stamps/floorplan: $$($(1)_BUILD)/1_synth.v $$(LOAD_FILES) flow/link.tcl flow/scan.py flow/floorplan.py flow/macros.py flow/pins.py $$($(1)_SDC) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_SLOW_LIBS) FORCE
+	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_CORE_UTILIZATION) $$($(1)_ASPECT_RATIO) $$($(1)_PIN_LAYER) $$($(1)_SUPPLY_PIN_LAYER) $$($(1)_MAX_ROUTING_LAYER) $$($(1)_SPINE_WIDTH) $$($(1)_TILE_CHANNEL) $$($(1)_NORTH_BAND) $$($(1)_MACROS) $$($(1)_BLOCKS))
 $$($(1)_BUILD)/2_floorplan.odb: $$($(1)_BUILD)/stamps/floorplan
 	$$(call run,2_1_link,$$(OPENROAD) flow/link.tcl)
-	$$(call run,2_2_floorplan,$$(OPENROAD_PYTHON) flow/floorplan.py)
+	$$(call run,2_2_scan_swap,$$(OPENROAD_PYTHON) flow/scan.py --swap --input $$($(1)_BUILD)/2_1_link.odb --output $$($(1)_BUILD)/2_1_scan.odb)
+	$$(call run,2_3_floorplan,$$(OPENROAD_PYTHON) flow/floorplan.py)
 
 $$($(1)_BUILD)/stamps/pdn: $$($(1)_BUILD)/2_floorplan.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) flow/pdn.tcl flow/pdn/$(1).tcl FORCE
-	$$(call stamp,$$(THREADS))
+	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER))
 $$($(1)_BUILD)/3_pdn.odb: $$($(1)_BUILD)/stamps/pdn
 	$$(call run,3_pdn,$$(OPENROAD) flow/pdn.tcl)
 
-$$($(1)_BUILD)/stamps/gpl: $$($(1)_BUILD)/3_pdn.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) flow/gpl.tcl $$($(1)_CONFIG) FORCE
-	$$(call stamp,$$(THREADS))
+$$($(1)_BUILD)/stamps/gpl: $$($(1)_BUILD)/3_pdn.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) flow/gpl.tcl FORCE
+	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_PLACE_DENSITY) $$($(1)_MAX_ROUTING_LAYER))
 $$($(1)_BUILD)/4_gpl.odb: $$($(1)_BUILD)/stamps/gpl
 	$$(call run,4_gpl,$$(OPENROAD) flow/gpl.tcl)
 
 $$($(1)_BUILD)/stamps/place: $$($(1)_BUILD)/4_gpl.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) flow/place.tcl flow/image.tcl FORCE
-	$$(call stamp,$$(THREADS))
+	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_MAX_ROUTING_LAYER) $$($(1)_IMAGE_RESOLUTION) $$($(1)_BANK_BUFFER))
 $$($(1)_BUILD)/5_place.odb: $$($(1)_BUILD)/stamps/place
 	$$(call run,5_place,$$(OPENROAD) flow/place.tcl)
-	$$(call run,5_image,env QT_QPA_PLATFORM=offscreen $$(OPENROAD) flow/image.tcl)
+	$$(call run,5_image,env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=5_place IMAGE_NAME=place $$(OPENROAD) flow/image.tcl)
+
+$$($(1)_BUILD)/stamps/cts: $$($(1)_BUILD)/5_place.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) $$($(1)_BLOCK_FAST_LIBS) flow/cts.tcl flow/scan.py flow/cts_repair.tcl FORCE
+	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_CTS_ROOT_BUFFER) $$($(1)_CTS_BUFFERS) $$($(1)_CTS_ARGS) $$($(1)_CTS_DELAY_BUFFER) $$($(1)_CTS_DELAY_STEP) $$($(1)_SETUP_MARGIN) $$($(1)_HOLD_MARGIN) $$($(1)_MAX_ROUTING_LAYER))
+$$($(1)_BUILD)/6_cts.odb: $$($(1)_BUILD)/stamps/cts
+	$$(call run,6_1_cts,env CORNERS="slow fast" $$(OPENROAD) flow/cts.tcl)
+	$$(call run,6_2_scan_stitch,$$(OPENROAD_PYTHON) flow/scan.py --stitch --input $$($(1)_BUILD)/6_1_tree.odb --output $$($(1)_BUILD)/6_2_scan.odb)
+	$$(call run,6_3_cts_repair,env CORNERS="slow fast" $$(OPENROAD) flow/cts_repair.tcl)
+
+$$($(1)_BUILD)/stamps/grt: $$($(1)_BUILD)/6_cts.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) $$($(1)_BLOCK_FAST_LIBS) flow/grt.tcl FORCE
+	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_ROUTING_ADJUSTMENT) $$($(1)_ALLOW_CONGESTION) $$($(1)_SETUP_MARGIN) $$($(1)_HOLD_MARGIN) $$($(1)_MAX_ROUTING_LAYER))
+$$($(1)_BUILD)/7_grt.odb: $$($(1)_BUILD)/stamps/grt
+	$$(call run,7_grt,env CORNERS="slow fast" $$(OPENROAD) flow/grt.tcl)
+
+$$($(1)_BUILD)/stamps/route: $$($(1)_BUILD)/7_grt.odb $$(LOAD_FILES) $$($(1)_SDC) flow/route.tcl FORCE
+	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_MAX_ROUTING_LAYER) $$($(1)_DETAILED_ROUTE_ITERATIONS))
+$$($(1)_BUILD)/8_route.odb: $$($(1)_BUILD)/stamps/route
+	$$(call run,8_route,$$(OPENROAD) flow/route.tcl)
+
+$$($(1)_BUILD)/stamps/final: $$($(1)_BUILD)/8_route.odb $$(LOAD_FILES) $$($(1)_SDC) flow/final.tcl flow/gds.sh flow/image.tcl $$($(1)_BLOCK_GDS) FORCE
+	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_MAX_ROUTING_LAYER) $$($(1)_IMAGE_RESOLUTION) $$($(1)_BANK_BUFFER))
+$$($(1)_BUILD)/9_final.odb: $$($(1)_BUILD)/stamps/final
+	$$(call run,9_final,$$(OPENROAD) flow/final.tcl)
+	$$(call run,9_gds,flow/gds.sh)
+	$$(call run,9_image,env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=9_final IMAGE_NAME=final $$(OPENROAD) flow/image.tcl)
 
 $$($(1)_BUILD)/stamps/check: $$($(1)_BUILD)/5_place.odb $$($(1)_BUILD)/2_floorplan.odb scripts/check_floorplan.py $$($(1)_CONFIG) FORCE
 	$$(call stamp,)
@@ -89,7 +115,11 @@ $(2)-pdn: $$($(1)_BUILD)/3_pdn.odb
 $(2)-gpl: $$($(1)_BUILD)/4_gpl.odb
 $(2)-place: $$($(1)_BUILD)/5_place.odb
 $(2)-check: $$($(1)_BUILD)/check.ok
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-gpl $(2)-place $(2)-check
+$(2)-cts: $$($(1)_BUILD)/6_cts.odb
+$(2)-grt: $$($(1)_BUILD)/7_grt.odb
+$(2)-route: $$($(1)_BUILD)/8_route.odb
+$(2)-final: $$($(1)_BUILD)/9_final.odb
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-gpl $(2)-place $(2)-check $(2)-cts $(2)-grt $(2)-route $(2)-final
 
 build/$(1)/%: export DESIGN = $(1)
 build/$(1)/%: export BUILD_DIR = build/$(1)
@@ -100,7 +130,8 @@ $$(foreach name,$$(SETTINGS),$$(eval build/$(1)/%: export $$(name) = $$($(1)_$$(
 endef
 
 # level settings, each copied under the level's prefix
-SETTINGS := VT_ORDER SYNTH_HIERARCHY IMAGE_RESOLUTION BLOCKS BLOCK_LIBS BLOCK_LEFS MACROS CORE_UTILIZATION ASPECT_RATIO PIN_LAYER SUPPLY_PIN_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SPINE_WIDTH TILE_CHANNEL NORTH_BAND
+SETTINGS := VT_ORDER SYNTH_HIERARCHY IMAGE_RESOLUTION BLOCKS BLOCK_LIBS BLOCK_LEFS MACROS CORE_UTILIZATION ASPECT_RATIO PIN_LAYER SUPPLY_PIN_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SPINE_WIDTH TILE_CHANNEL NORTH_BAND \
+  CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS CTS_DELAY_BUFFER CTS_DELAY_STEP SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ALLOW_CONGESTION DETAILED_ROUTE_ITERATIONS BANK_BUFFER
 $(foreach name,$(SETTINGS),$(eval $(name) :=))
 include flow/config/fme_tile.mk
 $(foreach name,$(SETTINGS),$(eval fme_tile_$(name) := $($(name))))
@@ -109,14 +140,19 @@ include flow/config/fme_top.mk
 $(foreach name,$(SETTINGS),$(eval fme_top_$(name) := $($(name))))
 $(foreach name,$(SETTINGS),$(eval $(name) :=))
 fme_top_BLOCK_SLOW_LIBS := build/fme_tile/fme_tile_slow.lib
+fme_top_BLOCK_FAST_LIBS := build/fme_tile/fme_tile_fast.lib
+fme_top_BLOCK_GDS := build/fme_tile/9_final.gds
 
 $(eval $(call level,fme_tile,tile))
 $(eval $(call level,fme_top,top))
 
+build/fme_tile/9_final.gds build/fme_tile/9_final.def build/fme_tile/9_final.v build/fme_tile/9_final.spef: build/fme_tile/9_final.odb
+build/fme_top/9_final.gds build/fme_top/9_final.def build/fme_top/9_final.v build/fme_top/9_final.spef: build/fme_top/9_final.odb
+
 # tile abstract, one corner a session
 TILE_VIEWS := build/fme_tile/fme_tile.lef $(foreach corner,slow fast typical,build/fme_tile/fme_tile_$(corner).lib)
 
-build/fme_tile/stamps/abstract: build/fme_tile/5_place.odb flow/abstract.tcl constraints/fme_tile/abstract.sdc $(fme_tile_SDC) $(LOAD_FILES) FORCE
+build/fme_tile/stamps/abstract: build/fme_tile/9_final.odb flow/abstract.tcl constraints/fme_tile/abstract.sdc $(fme_tile_SDC) $(LOAD_FILES) FORCE
 	$(call stamp,$(THREADS))
 $(TILE_VIEWS) &: build/fme_tile/stamps/abstract
 	$(call run,6_abstract_slow,env CORNER=slow $(OPENROAD) flow/abstract.tcl)
@@ -138,7 +174,8 @@ clean:
 CI_OUT := build/ci
 
 .PHONY: ci ci-top-function ci-tile-function ci-tile-flow ci-top-early
-ci: ci-top-function ci-tile-function ci-tile-flow ci-top-early
+include mk/verif.mk
+ci: ci-top-function ci-tile-function ci-tile-flow ci-top-early ci-coverage
 
 ci-top-function:
 	signoff run signoff/fme_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/fme_top
@@ -152,3 +189,23 @@ ci-tile-flow: build/fme_tile/4_gpl.odb
 
 ci-top-early: build/fme_top/1_synth.v
 	signoff run signoff/fme_top.toml --early build/fme_top/1_synth.v --out $(CI_OUT)/fme_top.early
+
+# sign-off of every level from its final layout, then the own checks
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff signoff-tile signoff-top handoff
+signoff: signoff-tile signoff-top
+
+signoff-tile: build/fme_tile/9_final.odb $(TILE_VIEWS)
+	signoff run signoff/fme_tile.toml --out $(SIGNOFF_OUT)/fme_tile
+
+signoff-top: build/fme_top/9_final.odb signoff-tile
+	signoff run signoff/fme_top.toml --out $(SIGNOFF_OUT)/fme_top
+
+# hand-off views for chip integration
+HANDOFF := build/handoff
+handoff: build/fme_top/9_final.odb $(TILE_VIEWS)
+	@mkdir -p $(HANDOFF)/fme_tile $(HANDOFF)/fme_top
+	cp build/fme_tile/9_final.gds build/fme_tile/9_final.v build/fme_tile/9_final.spef $(TILE_VIEWS) $(HANDOFF)/fme_tile/
+	cp build/fme_top/9_final.gds build/fme_top/9_final.v build/fme_top/9_final.spef $(HANDOFF)/fme_top/
+	cp -r constraints $(HANDOFF)/

@@ -1,11 +1,10 @@
-# Tile abstract: LEF, and the timing view of one corner (CORNER)
+# Tile abstract: LEF, and the timing view of one corner (CORNER) from the
+# routed tile with its extracted parasitics
 source flow/load.tcl
-read_db $build/5_place.odb
+read_db $build/9_final.odb
 design_settings
 read_sdc constraints/$design/abstract.sdc
-
-set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M2-$::env(MAX_ROUTING_LAYER)
-estimate_parasitics -placement
+read_spef $build/9_final.spef
 
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
 if {$corner eq "slow"} {

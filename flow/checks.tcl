@@ -79,7 +79,7 @@ proc driven_by_constants {pins} {
     }
     set master [get_property [get_lib_cells -of_objects $cell] name]
     set is_tie [string match TIE* $master]
-    set is_block [[[ord::get_db_block] findInst [get_full_name $cell]] getMaster]
+    set is_block [[sta::sta_to_db_inst $cell] getMaster]
     if {!$is_tie && ![$is_block isBlock]} {
       return 0
     }

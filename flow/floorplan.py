@@ -78,7 +78,7 @@ def main():
     build = os.environ["BUILD_DIR"]
     level = os.environ["DESIGN"]
     design.evalTclString(f"set_thread_count {os.environ['THREADS']}")
-    design.readDb(f"{build}/2_1_link.odb")
+    design.readDb(f"{build}/2_1_scan.odb")
     block = design.getBlock()
 
     if level == "fme_tile":

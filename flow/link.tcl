@@ -23,4 +23,7 @@ check_constraints
 # ABC's fanout buffers go; repair_design buffers again after placement.
 remove_buffers
 
+# Every port that switches gets its own buffer, placed at the pin.
+buffer_ports -inputs -outputs
+
 write_db $build/2_1_link.odb

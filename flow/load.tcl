@@ -22,21 +22,35 @@ foreach lef $::env(BLOCK_LEFS) {
 
 source $platform/liberty_suppressions.tcl
 
-# timing views of one corner, the slow one unless CORNER names another
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set process [dict get {slow SS fast FF typical TT} $corner]
-foreach vt $::env(VT_ORDER) {
-  foreach group {AO INVBUF OA SIMPLE} {
-    # SIMPLE_RVT_FF has two releases; the older one matches the other groups.
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]] 0]
+# Timing views: one corner (CORNER, the slow one by default), or every corner
+# that CORNERS names, from clock tree synthesis on, so that repair sees hold
+# at the fast corner and setup at the slow one.
+proc read_corner_libraries {corner args} {
+  set process [dict get {slow SS fast FF typical TT} $corner]
+  foreach vt $::env(VT_ORDER) {
+    foreach group {AO INVBUF OA SIMPLE} {
+      # SIMPLE_RVT_FF has two releases; the older one matches the other groups.
+      read_liberty {*}$args [lindex [lsort [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]] 0]
+    }
+    read_liberty {*}$args $::lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  foreach macro $::env(MACROS) {
+    read_liberty {*}$args $::lib_dir/$macro.lib
+  }
+  foreach block $::env(BLOCKS) {
+    read_liberty {*}$args build/$block/${block}_$corner.lib
+  }
 }
-foreach macro $::env(MACROS) {
-  read_liberty $lib_dir/$macro.lib
-}
-foreach block $::env(BLOCKS) {
-  read_liberty build/$block/${block}_$corner.lib
+
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    read_corner_libraries $corner -corner $corner
+  }
+  set corner [lindex $::env(CORNERS) 0]
+} else {
+  set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+  read_corner_libraries $corner
 }
 
 source flow/checks.tcl
@@ -54,10 +68,20 @@ proc design_settings {} {
   set_wire_rc -clock -layer M5
 }
 
-proc load_database {odb} {
+# After the clock tree, port delays count from the registers' mean clock
+# arrival, so the SDC is read with clock_tree_built set.
+proc load_database {odb {clock_tree_built 0}} {
   read_db $odb
   design_settings
+  set ::clock_tree_built $clock_tree_built
+  read_flow_sdc
+}
+
+proc read_flow_sdc {} {
   strict_sdc_names
   read_sdc $::env(FLOW_SDC)
   relaxed_sdc_names
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }

@@ -11,6 +11,8 @@ ROW_HEIGHT = 0.270
 # top's M4 tracks (0.048 um pitch) and their outline on the rows.
 TILE_Y_GRID = 2.16
 BANK_CHANNEL = 10.0
+# between the lane SRAM and the queue: both halos and a few rows of cells
+QUEUE_GAP = 3.0
 
 
 def primary_vt_tag():
@@ -58,15 +60,35 @@ def place(block, inst, x, y, orient):
 
 
 def channel_blockage(block, x0, y0, x1, y1):
-    """Soft blockage: global placement leaves the channel to the SRAM wires,
-    and legalization and later repair may still put cells there. With a
-    partial blockage the placer packed the bank mux into the channels, and
-    legalization then failed on 649 cells."""
+    """Keep-out over a bank channel: a cell in a channel that talks to a
+    cell beyond the next SRAM is routed across it, where M2 and M4 are
+    blocked, and the global router keeps to the pins' bounding box. With
+    cells allowed in the channels the first tile run had 8,000 overflows
+    there. The rows are cut as well, so that no tap or endcap stands under
+    the blockage. Hold and mouth buffers of the bank pins stand below the
+    row, and their wires climb the channel."""
     dbu = block.getDbUnitsPerMicron()
-    blockage = odb.dbBlockage_create(block, round(x0 * dbu), round(y0 * dbu),
-                                     round(x1 * dbu), round(y1 * dbu))
-    blockage.setSoft()
-    return blockage
+    left, bottom, right, top = (round(value * dbu) for value in (x0, y0, x1, y1))
+    for row in list(block.getRows()):
+        box = row.getBBox()
+        if box.yMax() <= bottom or box.yMin() >= top or box.xMax() <= left or box.xMin() >= right:
+            continue
+        site = row.getSite()
+        step = site.getWidth()
+        name, orient, direction = row.getName(), row.getOrient(), row.getDirection()
+        origin_x, origin_y = row.getOrigin()
+        end = box.xMax()
+        odb.dbRow_destroy(row)
+        left_sites = (left - origin_x) // step
+        if left_sites > 0:
+            odb.dbRow_create(block, f"{name}_west", site, origin_x, origin_y, orient,
+                             direction, left_sites, step)
+        right_start = origin_x + -(-(right - origin_x) // step) * step
+        right_sites = (end - right_start) // step
+        if right_sites > 0:
+            odb.dbRow_create(block, f"{name}_east", site, right_start, origin_y, orient,
+                             direction, right_sites, step)
+    return odb.dbBlockage_create(block, left, bottom, right, top)
 
 
 def place_tile(block):
@@ -74,7 +96,9 @@ def place_tile(block):
 
     Every kit SRAM has its pins on the west edge of its LEF, so MY turns
     them east: each bank faces the channel east of it, and the last one the
-    open core, where the bank mux and the crossbar target port sit.
+    strip along the east edge. Channels and strip hold no cells, so every
+    bank wire runs down to the logic south of the row, where the bank mux
+    and the crossbar target port sit.
     """
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
@@ -87,11 +111,14 @@ def place_tile(block):
     bank_height = banks[0].getMaster().getHeight() / dbu
     bank_y = y1 - bank_height
     x = x0
-    for bank in banks:
+    for index, bank in enumerate(banks):
         place(block, bank, x, bank_y, "MY")
         pin_edge = x + bank_width
         x = snap(pin_edge + BANK_CHANNEL, x0, SITE_WIDTH)
-        channel_blockage(block, pin_edge, bank_y, min(x, x1), y1)
+        # The strip east of the row carries the north pins' wires down to
+        # the logic; cells there drew bank wires across the last SRAM.
+        east = x1 if index == len(banks) - 1 else min(x, x1)
+        channel_blockage(block, pin_edge, bank_y, east, y1)
 
     # query SRAM of each lane on the south edge, pins east toward its lane,
     # lane 0 at the west corner and lane 1 a third of the way across
@@ -102,13 +129,15 @@ def place_tile(block):
         lane_x = snap(x0 + 0.36 * index * (x1 - x0), x0, SITE_WIDTH)
         place(block, lane, lane_x, y0, "MY")
 
-    # candidate queue beside the scheduler, which sits by the crossbar pins
+    # candidate queue in the south-west corner beside lane 0's SRAM. Placed
+    # by the scheduler, three quarters across, it stood in the way of the
+    # crossbar wires on M2 and M4 (2,500 global-route overflows).
     queue = [inst for inst in block.getInsts()
              if inst.getMaster().getName() == "fakeram7_256x32"]
     if len(queue) != 1:
         raise SystemExit(f"macros: expected one fakeram7_256x32, found {len(queue)}")
-    queue_width = queue[0].getMaster().getWidth() / dbu
-    queue_x = snap(x1 - 0.25 * (x1 - x0) - queue_width, x0, SITE_WIDTH)
+    lane_box = lanes[0].getBBox()
+    queue_x = snap(lane_box.xMax() / dbu + 2 * QUEUE_GAP, x0, SITE_WIDTH)
     place(block, queue[0], queue_x, y0, "MY")
 
 

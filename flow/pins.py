@@ -10,16 +10,19 @@ PIN_DEPTH = 0.2
 # Pins keep this far from the die corners.
 END_MARGIN = 2.0
 
-# Tile pins from north to south on the east edge: the write bus next to the
-# bank row it mostly feeds, the crossbar ports in the middle, toward the
-# centre of the spine from either half, and the results at the south end.
+# Tile pins from north to south on the east edge. The bank row fills the
+# north half of the tile and its channels open southward, so the write bus
+# and the crossbar target port, which feed and read the banks, sit just
+# south of the row, where their wires reach the channel mouths without
+# crossing an SRAM. The results and the lane's crossbar responses take the
+# north end, whose wires come down the east strip beside the row.
 TILE_GROUPS = [
-    ["wr_valid", "wr_kind", "wr_addr", "wr_data", "wr_credit"],
-    ["xt_req_valid", "xt_req_addr", "xt_hold", "xt_rsp_data"],
-    ["clk", "rst_n", "test_mode", "scan_en", "scan_in", "scan_out"],
-    ["xi_req_valid", "xi_req_lane", "xi_req_bank", "xi_req_addr", "xi_credit"],
-    ["xi_rsp_valid", "xi_rsp_lane", "xi_rsp_data"],
     ["rs_credit", "rs_valid", "rs_last", "rs_data"],
+    ["xi_rsp_valid", "xi_rsp_lane", "xi_rsp_data"],
+    ["clk", "rst_n", "test_mode", "scan_en", "scan_in", "scan_out"],
+    ["xt_req_valid", "xt_req_addr", "xt_hold", "xt_rsp_data"],
+    ["wr_valid", "wr_kind", "wr_addr", "wr_data", "wr_credit"],
+    ["xi_req_valid", "xi_req_lane", "xi_req_bank", "xi_req_addr", "xi_credit"],
 ]
 
 

@@ -129,11 +129,11 @@ def check_tile_macros(block):
     passed("bank row, channels and macro orientation", start)
     start = len(failures)
 
-    # keep-outs: a soft blockage in each bank channel, and no row under a macro's halo
+    # keep-outs: a hard placement blockage over each bank channel, and no row under a macro's halo
     channels = 0
     for blockage in block.getBlockages():
         box = blockage.getBBox()
-        if blockage.isSoft() and any(
+        if not blockage.isSoft() and any(
                 box.xMin() == bank.getBBox().xMax() for bank in banks):
             channels += 1
     if channels != 4:
@@ -265,12 +265,74 @@ def check_layers(block, level, settings):
     passed(f"routing layers M1 to {top_layer}", start)
 
 
+def clock_port(flop):
+    """The clock port that reaches a flop, through the tree's buffers and gates."""
+    net = flop.findITerm("CLK").getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        bterms = list(net.getBTerms())
+        if bterms:
+            return plain(bterms[0].getName())
+        driver = net.getFirstOutput()
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        if not inst.getMaster().getName().startswith(("BUF", "INV", "ICG")):
+            return None
+        net = (inst.findITerm("CLK") or inst.findITerm("A")).getNet()
+    return None
+
+
+def next_scan_input(net):
+    """The SI pin that a chain net reaches, through buffers and inverters
+    (hold buffers on the links)."""
+    frontier = [net]
+    for _ in range(16):
+        following = []
+        for current in frontier:
+            if current is None:
+                continue
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                if iterm.getMTerm().getName() == "SI":
+                    return iterm
+                if iterm.getInst().getMaster().getName().startswith(("BUF", "INV")):
+                    following.extend(out.getNet() for out in iterm.getInst().getITerms()
+                                     if out.isOutputSignal())
+        if not following:
+            return None
+        frontier = following
+    return None
+
+
 def check_scan(block):
     """Each chain from scan_in[i] to scan_out[i]: one clock, at most 1,000 flops."""
     start = len(failures)
     scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
     if not scan_flops:
-        print("note scan chains are not stitched yet, so their limits are not checked")
+        fail("no scan flops: the flow swaps every flop for a scan flop at the floorplan")
+        return
+    # Chains are stitched after the clock tree; until then each SI is open
+    # or takes its own flop's output.
+    def unstitched(inst):
+        net = inst.findITerm("SI").getNet()
+        for _ in range(16):
+            if net is None:
+                return True
+            driver = net.getFirstOutput()
+            if driver is None:
+                return False
+            source = driver.getInst()
+            if source.getId() == inst.getId():
+                return True
+            if not source.getMaster().getName().startswith(("BUF", "INV")):
+                return False
+            net = source.findITerm("A").getNet()
+        return False
+    if all(unstitched(inst) for inst in scan_flops):
+        print(f"note {len(scan_flops)} scan flops, chains not stitched before the clock tree")
         return
     inputs = {}
     for bterm in block.getBTerms():
@@ -279,28 +341,22 @@ def check_scan(block):
             inputs[int(match.group(1))] = bterm
     seen = 0
     for index, bterm in sorted(inputs.items()):
-        net = bterm.getNet()
+        pin = next_scan_input(bterm.getNet())
         length = 0
         clocks = set()
-        while net is not None:
-            following = [iterm for iterm in net.getITerms()
-                         if iterm.getMTerm().getName() == "SI" and iterm.isInputSignal()]
-            if not following:
-                break
-            flop = following[0].getInst()
+        while pin is not None:
+            flop = pin.getInst()
             length += 1
-            clock = flop.findITerm("CLK").getNet()
-            clocks.add(clock.getName() if clock else None)
-            output = flop.findITerm("QN") or flop.findITerm("Q")
-            net = output.getNet()
+            clocks.add(clock_port(flop))
+            pin = next_scan_input(flop.findITerm("QN").getNet())
             if length > len(scan_flops):
                 fail(f"chain {index} loops")
                 break
         seen += length
         if length > SCAN_CHAIN_MAX:
             fail(f"chain {index} holds {length} flops, at most {SCAN_CHAIN_MAX}")
-        if len(clocks) > 1:
-            fail(f"chain {index} mixes clock nets {sorted(map(str, clocks))}")
+        if len(clocks) > 1 or None in clocks:
+            fail(f"chain {index} mixes clocks {sorted(map(str, clocks))}")
     if seen != len(scan_flops):
         fail(f"chains hold {seen} of {len(scan_flops)} scan flops")
     passed(f"{len(inputs)} scan chains, {seen} flops", start)

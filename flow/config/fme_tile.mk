@@ -17,4 +17,22 @@ MAX_ROUTING_LAYER := M5
 
 # placement
 PLACE_DENSITY := 0.62
+BANK_BUFFER := BUFx2_ASAP7_75t_L
 IMAGE_RESOLUTION := 0.15
+
+# clock tree and repair; margins in ps
+CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+CTS_ARGS :=
+CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+CTS_DELAY_STEP := 18
+SETUP_MARGIN := 20
+# Hold inside a block reads a few ps worse in flat timing than alone.
+HOLD_MARGIN := 10
+
+# routing
+ROUTING_ADJUSTMENT := 0.25
+# The bank channels overflow at global route (write data shared by the four
+# banks crosses the SRAM row), so the first pass routes on and counts faults.
+ALLOW_CONGESTION := 1
+DETAILED_ROUTE_ITERATIONS := 20

@@ -1,0 +1,40 @@
+# Timing repair against the built tree, once the scan chains follow it
+source flow/load.tcl
+load_database $build/6_2_scan.odb 1
+
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M2-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# scan input and output buffers that the stitch placed
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+
+# Buffer removal would take out the bank channel buffers that placement added.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+check_stage
+
+set reports $build/reports
+sta::redirect_file_begin $reports/cts_timing.rpt
+report_clock_skew
+report_clock_latency
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
+sta::redirect_file_end
+report_tns
+report_wns
+report_worst_slack -min
+report_design_area
+
+write_db $build/6_cts.odb

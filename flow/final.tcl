@@ -1,0 +1,32 @@
+# Final database, netlist, DEF, parasitics and timing report
+source flow/load.tcl
+load_database $build/8_route.odb 1
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M2-$::env(MAX_ROUTING_LAYER)
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $build/9_final.odb
+write_def $build/9_final.def
+write_verilog $build/9_final.v
+write_verilog -include_pwr_gnd $build/9_final_pg.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/9_final.spef
+
+check_stage
+
+set reports $build/reports
+sta::redirect_file_begin $reports/final_timing.rpt
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+report_tns
+report_wns
+report_worst_slack -min
+report_design_area
