@@ -11,8 +11,9 @@ ROW_HEIGHT = 0.270
 # top's M4 tracks (0.048 um pitch) and their outline on the rows.
 TILE_Y_GRID = 2.16
 BANK_CHANNEL = 10.0
-# between the lane SRAM and the queue: both halos and a few rows of cells
-QUEUE_GAP = 3.0
+# half the gap between the lane SRAM and the queue, whose pin edge faces it:
+# with 6 um the router found no way to some of its pins
+QUEUE_GAP = 6.0
 
 
 def primary_vt_tag():

@@ -6,8 +6,7 @@ set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M2-$::env(MAX_ROU
 read_guides $build/7_grt.guide
 
 set reports $build/reports
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed 1 -verbose 1 \
+detailed_route -output_drc $reports/route_drc.rpt -or_seed 1 -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
 
 # Fill cells carry no metal above M1 rails, so they go in after routing.

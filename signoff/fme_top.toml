@@ -1,5 +1,7 @@
 include = "signoff/fme_top.limits.toml"
 design = "design.json"
+# a flat run of the top holds about 200,000 cells
+patience = 3
 
 [files]
 synth = "build/fme_top/1_synth.v"

@@ -8,6 +8,11 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Both resets are held inactive while the chains shift. With test_mode high
+# the synchronizers are bypassed, so a reset pin would otherwise reach the
+# registers and apb_pready as data within the reset's one-period bound.
+set_case_analysis 1 [get_ports {rst_n preset_n}]
+
 source constraints/fme_top/environment.sdc
 source constraints/fme_top/crossings.sdc
 source constraints/fme_top/budgets.sdc
