@@ -176,6 +176,7 @@ CI_OUT := build/ci
 .PHONY: ci ci-top-function ci-tile-function ci-tile-flow ci-top-early
 include mk/verif.mk
 include mk/flat.mk
+include mk/checks.mk
 ci: ci-top-function ci-tile-function ci-tile-flow ci-top-early ci-coverage
 
 ci-top-function:

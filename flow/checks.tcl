@@ -35,9 +35,10 @@ proc check_constraints {} {
     error "constraints: check_setup is not clean"
   }
 
-  # An endpoint fed only by tie cells, or by a hardened block's output that
-  # its abstract gives no arc (a constant inside the block, such as a zero
-  # field of rs_data or an unstitched scan_out), has no path to time. Any
+  # An endpoint fed only by tie cells, by a hardened block's output that its
+  # abstract gives no arc (a constant inside the block, such as a zero field
+  # of rs_data), or by a scan flop whose clock never runs, has no path to
+  # time. Any
   # other unconstrained endpoint stops the stage.
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints
@@ -80,7 +81,14 @@ proc driven_by_constants {pins} {
     set master [get_property [get_lib_cells -of_objects $cell] name]
     set is_tie [string match TIE* $master]
     set is_block [[sta::sta_to_db_inst $cell] getMaster]
-    if {!$is_tie && ![$is_block isBlock]} {
+    # A scan flop whose clock gate is held off by a constant enable (row 3's
+    # buffer for a row below it) launches nothing into its own SI.
+    set is_stopped 0
+    if {[string match SDF* $master]} {
+      set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+      set is_stopped [expr {[llength [get_property $clock_pin clocks]] == 0}]
+    }
+    if {!$is_tie && ![$is_block isBlock] && !$is_stopped} {
       return 0
     }
   }

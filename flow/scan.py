@@ -87,8 +87,10 @@ def swap(db, block):
         flop.findITerm("SE").connect(enable)
         # Until the chains are stitched, SI takes the flop's own output, so
         # that no input floats and shift timing has a path to judge.
-        if nets["QN"] is not None:
-            flop.findITerm("SI").connect(nets["QN"])
+        if nets["QN"] is None:
+            nets["QN"] = odb.dbNet_create(block, f"scan_link_{plain(name)}")
+            flop.findITerm("QN").connect(nets["QN"])
+        flop.findITerm("SI").connect(nets["QN"])
         swapped += 1
     print(f"scan: {swapped} flops swapped to SDFH, SE on {enable.getName()}")
 

@@ -13,7 +13,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The SRAMs bring their supply on M4 rails across their width, which the
-# core's M5 straps cross.
+# core's M5 straps cross. The core grid keeps 4 um from them: with 2 um, the
+# first M5 strap's stacked vias put an M4 pad on every rail just beside the
+# query SRAM's pin edge, and the detailed router found no way out for some
+# of its pins (DRT-0255).
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
+  -cells {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} -halo {4.0 4.0 4.0 4.0}
 add_pdn_connect -grid sram -layers {M4 M5}
