@@ -80,19 +80,19 @@ $$($(1)_BUILD)/5_place.odb: $$($(1)_BUILD)/stamps/place
 	$$(call run,5_image,env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=5_place IMAGE_NAME=place $$(OPENROAD) flow/image.tcl)
 
 $$($(1)_BUILD)/stamps/cts: $$($(1)_BUILD)/5_place.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) $$($(1)_BLOCK_FAST_LIBS) flow/cts.tcl flow/scan.py flow/cts_repair.tcl FORCE
-	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_CTS_ROOT_BUFFER) $$($(1)_CTS_BUFFERS) $$($(1)_CTS_ARGS) $$($(1)_CTS_DELAY_BUFFER) $$($(1)_CTS_DELAY_STEP) $$($(1)_SETUP_MARGIN) $$($(1)_HOLD_MARGIN) $$($(1)_MAX_ROUTING_LAYER))
+	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_CTS_ROOT_BUFFER) $$($(1)_CTS_BUFFERS) $$($(1)_CTS_ARGS) $$($(1)_CTS_DELAY_BUFFER) $$($(1)_CTS_DELAY_STEP) $$($(1)_SETUP_MARGIN) $$($(1)_HOLD_MARGIN) $$($(1)_HOLD_BUFFER_PERCENT) $$($(1)_MAX_ROUTING_LAYER))
 $$($(1)_BUILD)/6_cts.odb: $$($(1)_BUILD)/stamps/cts
 	$$(call run,6_1_cts,env CORNERS="slow fast" $$(OPENROAD) flow/cts.tcl)
 	$$(call run,6_2_scan_stitch,$$(OPENROAD_PYTHON) flow/scan.py --stitch --input $$($(1)_BUILD)/6_1_tree.odb --output $$($(1)_BUILD)/6_2_scan.odb)
 	$$(call run,6_3_cts_repair,env CORNERS="slow fast" $$(OPENROAD) flow/cts_repair.tcl)
 
 $$($(1)_BUILD)/stamps/grt: $$($(1)_BUILD)/6_cts.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) $$($(1)_BLOCK_FAST_LIBS) flow/grt.tcl FORCE
-	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_ROUTING_ADJUSTMENT) $$($(1)_ALLOW_CONGESTION) $$($(1)_SETUP_MARGIN) $$($(1)_HOLD_MARGIN) $$($(1)_MAX_ROUTING_LAYER))
+	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_ROUTING_ADJUSTMENT) $$($(1)_ROUTE_TOP_LAYER) $$($(1)_ALLOW_CONGESTION) $$($(1)_SETUP_MARGIN) $$($(1)_HOLD_MARGIN) $$($(1)_HOLD_BUFFER_PERCENT) $$($(1)_MAX_ROUTING_LAYER))
 $$($(1)_BUILD)/7_grt.odb: $$($(1)_BUILD)/stamps/grt
 	$$(call run,7_grt,env CORNERS="slow fast" $$(OPENROAD) flow/grt.tcl)
 
 $$($(1)_BUILD)/stamps/route: $$($(1)_BUILD)/7_grt.odb $$(LOAD_FILES) $$($(1)_SDC) flow/route.tcl FORCE
-	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_MAX_ROUTING_LAYER) $$($(1)_DETAILED_ROUTE_ITERATIONS))
+	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_ROUTE_TOP_LAYER) $$($(1)_DETAILED_ROUTE_ITERATIONS))
 $$($(1)_BUILD)/8_route.odb: $$($(1)_BUILD)/stamps/route
 	$$(call run,8_route,$$(OPENROAD) flow/route.tcl)
 
@@ -131,7 +131,7 @@ endef
 
 # level settings, each copied under the level's prefix
 SETTINGS := VT_ORDER SYNTH_HIERARCHY IMAGE_RESOLUTION BLOCKS BLOCK_LIBS BLOCK_LEFS MACROS CORE_UTILIZATION ASPECT_RATIO PIN_LAYER SUPPLY_PIN_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SPINE_WIDTH TILE_CHANNEL NORTH_BAND \
-  CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS CTS_DELAY_BUFFER CTS_DELAY_STEP SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ALLOW_CONGESTION DETAILED_ROUTE_ITERATIONS BANK_BUFFER
+  CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS CTS_DELAY_BUFFER CTS_DELAY_STEP SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ALLOW_CONGESTION DETAILED_ROUTE_ITERATIONS BANK_BUFFER ROUTE_TOP_LAYER HOLD_BUFFER_PERCENT
 $(foreach name,$(SETTINGS),$(eval $(name) :=))
 include flow/config/fme_tile.mk
 $(foreach name,$(SETTINGS),$(eval fme_tile_$(name) := $($(name))))
@@ -195,8 +195,16 @@ ci-top-early: build/fme_top/1_synth.v
 # sign-off of every level from its final layout, then the own checks
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff signoff-tile signoff-top handoff
+.PHONY: signoff signoff-tile signoff-top own-checks floorplan-final handoff
 signoff: signoff-tile signoff-top
+	$(MAKE) own-checks THRU_REPORT=$(SIGNOFF_OUT)/fme_top/report.json
+
+# the project's own scripts, on the final layouts and the sign-off reports
+own-checks: bank-latency xcheck floorplan-final scan-shift check-thru check-targets flat-timing
+
+floorplan-final:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --level fme_tile --db build/fme_tile/9_final.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --level fme_top --db build/fme_top/9_final.odb
 
 signoff-tile: build/fme_tile/9_final.odb $(TILE_VIEWS)
 	signoff run signoff/fme_tile.toml --out $(SIGNOFF_OUT)/fme_tile

@@ -369,12 +369,13 @@ data registers load only when ``valid`` is set, behind a clock gate.
 Floorplan
 ---------
 
-The outline was fixed at the first placement from the tile's synthesized
-area. A tile holds 3,383 um2 of cells, 6,203 um2 of macros and about 110 um2
-of taps, so at 54% utilization its core is about 17,970 um2. The four bank
-SRAMs (16.72 x 84 um each, all pins on one side edge) stand in a row across
-the tile with a 10 um channel in front of each pin edge, which takes about
-107 um of the width, so we made the tile 120.15 um wide and 154.44 um tall.
+The outline is fixed at RTL freeze from the tile's synthesized area with
+its scan flops. A tile holds 3,799 um2 of cells, 6,203 um2 of macros and
+about 115 um2 of taps, so at 54% utilization its core is about 18,740 um2.
+The four bank SRAMs (16.72 x 84 um each, all pins on one side edge) stand in
+a row along the north edge with a 10 um channel in front of each pin edge,
+which takes about 107 um of the width, so the tile core is 120.53 um wide and
+155.52 um tall, and the tile 122.69 x 157.68 um with its 1.08 um margin.
 
 .. list-table::
    :header-rows: 1
@@ -382,20 +383,33 @@ the tile with a 10 um channel in front of each pin edge, which takes about
    * - Item
      - Size
    * - tile
-     - 120.15 x 154.44 um, signal pins on the edge facing the spine (M4, M5),
+     - 122.688 x 157.680 um, signal pins on the edge facing the spine (M4),
        supply pins on M6
    * - spine
-     - 70 um, between x = 127.3 and 197.2 um
+     - 70 um
    * - channels between tiles
      - 6 um (at most 10)
    * - north band
      - about 20 um across the die, for the interface logic and its pins
    * - die
-     - 324.49 x 677.97 um (220,000 um2), twice as tall as wide
+     - 329.562 x 690.930 um (227,706 um2), about twice as tall as wide
    * - west tiles 0 to 3
      - R0, north to south
    * - east tiles 4 to 7
      - MY, so their pins face west and keep the north-south order
+
+Inside the tile, the bank channels and the strip between the last bank and
+the tile's east edge carry no cells: every wire of a bank runs down its
+channel to the logic south of the row. Each bank pin is buffered at the
+mouth of its channel, so that nets shared by several banks (write data,
+address) branch south of the row instead of crossing an SRAM on M2 or M4,
+which the SRAMs block. The tile's pins follow from this. The write bus and
+the crossbar target port sit on the east edge just south of the bank row,
+the results and the crossbar responses at the north end, and the crossbar
+requests at the south end. Lane 0's query SRAM and the candidate queue sit in
+the south-west corner, 12 um apart. Every SRAM is moved by less than one
+track so that its pins are centred on the M4 tracks, since the router reaches
+pins half a track off the grid only through vias.
 
 The die width is two tiles, two channels and the spine, and its height four
 tiles, three channels, the north band and a south band for the through-bus

@@ -28,7 +28,7 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 
 # The net above every buffer of the tree (root, delay and leaf buffers).
 proc tree_root {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 256} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return $net }
     set inst [$driver getInst]
@@ -37,7 +37,7 @@ proc tree_root {net} {
     }
     set net [[$inst findITerm A] getNet]
   }
-  error "cts: clock buffers nest deeper than 32 levels above [$net getName]"
+  error "cts: clock buffers nest deeper than 256 levels above [$net getName]"
 }
 
 proc distance {iterm inst_b} {
@@ -90,7 +90,7 @@ estimate_parasitics -placement
 # arrival is within half a buffer of the free registers' mean.
 proc clock_gate_of {pin} {
   set net [$pin getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 256} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]

@@ -12,7 +12,8 @@ report_clock_skew
 
 # Buffer removal would take out the bank channel buffers that placement added.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
 global_connect

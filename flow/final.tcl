@@ -1,7 +1,7 @@
 # Final database, netlist, DEF, parasitics and timing report
 source flow/load.tcl
 load_database $build/8_route.odb 1
-set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M2-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M2-$::env(ROUTE_TOP_LAYER)
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.

@@ -2,8 +2,8 @@
 source flow/load.tcl
 load_database $build/6_cts.odb 1
 
-set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M2-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M2-$::env(ROUTE_TOP_LAYER)
+set_global_routing_layer_adjustment M2-$::env(ROUTE_TOP_LAYER) $::env(ROUTING_ADJUSTMENT)
 
 set reports $build/reports
 # A level whose global route still overflows goes on to detailed routing
@@ -19,7 +19,8 @@ estimate_parasitics -global_routing
 repair_design
 # Buffer removal would take out the bank channel buffers that placement added.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # Repair moved and added cells, so they are legalized and their routes redone.
 detailed_placement

@@ -52,12 +52,52 @@ def snap(value, origin, grid, up=True):
 
 def place(block, inst, x, y, orient):
     dbu = block.getDbUnitsPerMicron()
+    inst.setPlacementStatus("PLACED")
     inst.setOrient(orient)
     inst.setLocation(round(x * dbu), round(y * dbu))
     inst.setPlacementStatus("FIRM")
     master = inst.getMaster()
     print(f"macros: {inst.getName()} {master.getName()} at "
           f"({x:.3f}, {y:.3f}) {orient}")
+
+
+def pin_span(inst):
+    """x range of an SRAM's signal pins, which all lie on one edge."""
+    for iterm in inst.getITerms():
+        if iterm.getSigType() == "SIGNAL":
+            box = iterm.getBBox()
+            return box.xMin(), box.xMax()
+    raise SystemExit(f"macros: {inst.getName()} has no signal pin")
+
+
+def place_on_tracks(block, inst, x, y, orient):
+    """Place an SRAM with its pins centred on the M4 tracks.
+
+    The kit's SRAM pins sit half a track off the M4 grid when the macro
+    stands on a row boundary, and the detailed router then finds no planar
+    access to any of them (macroValidPlanarAp = 0). Reached only through
+    vias, the pins along two edges had no way out (DRT-0255). The macro
+    moves by less than one track, toward the core's inside.
+    """
+    dbu = block.getDbUnitsPerMicron()
+    tracks = block.findTrackGrid(block.getDb().getTech().findLayer("M4")).getGridY()
+    place(block, inst, x, y, orient)
+    for iterm in inst.getITerms():
+        if iterm.getSigType() == "SIGNAL":
+            box = iterm.getBBox()
+            centre = (box.yMin() + box.yMax()) // 2
+            break
+    nearest = min(tracks, key=lambda track: abs(track - centre))
+    offsets = sorted({nearest - centre, nearest - centre + (tracks[1] - tracks[0]),
+                      nearest - centre - (tracks[1] - tracks[0])}, key=abs)
+    core = block.getCoreArea()
+    height = inst.getMaster().getHeight()
+    for offset in offsets:
+        bottom = round(y * dbu) + offset
+        if core.yMin() <= bottom and bottom + height <= core.yMax():
+            place(block, inst, x, bottom / dbu, orient)
+            return bottom / dbu
+    raise SystemExit(f"macros: {inst.getName()} cannot sit on the M4 tracks inside the core")
 
 
 def channel_blockage(block, x0, y0, x1, y1):
@@ -113,13 +153,13 @@ def place_tile(block):
     bank_y = y1 - bank_height
     x = x0
     for index, bank in enumerate(banks):
-        place(block, bank, x, bank_y, "MY")
+        row_y = place_on_tracks(block, bank, x, bank_y, "MY")
         pin_edge = x + bank_width
         x = snap(pin_edge + BANK_CHANNEL, x0, SITE_WIDTH)
         # The strip east of the row carries the north pins' wires down to
         # the logic; cells there drew bank wires across the last SRAM.
         east = x1 if index == len(banks) - 1 else min(x, x1)
-        channel_blockage(block, pin_edge, bank_y, east, y1)
+        channel_blockage(block, pin_edge, row_y, east, y1)
 
     # query SRAM of each lane on the south edge, pins east toward its lane,
     # lane 0 at the west corner and lane 1 a third of the way across
@@ -128,7 +168,7 @@ def place_tile(block):
     lanes = instances_of(block, "fakeregfile_64x64", r"g_lane\[(\d)\]", lane_count)
     for index, lane in enumerate(lanes):
         lane_x = snap(x0 + 0.36 * index * (x1 - x0), x0, SITE_WIDTH)
-        place(block, lane, lane_x, y0, "MY")
+        place_on_tracks(block, lane, lane_x, y0, "MY")
 
     # candidate queue in the south-west corner beside lane 0's SRAM. Placed
     # by the scheduler, three quarters across, it stood in the way of the
@@ -139,7 +179,7 @@ def place_tile(block):
         raise SystemExit(f"macros: expected one fakeram7_256x32, found {len(queue)}")
     lane_box = lanes[0].getBBox()
     queue_x = snap(lane_box.xMax() / dbu + 2 * QUEUE_GAP, x0, SITE_WIDTH)
-    place(block, queue[0], queue_x, y0, "MY")
+    place_on_tracks(block, queue[0], queue_x, y0, "MY")
 
 
 def place_top(block, spine, channel, north_band):

@@ -98,7 +98,7 @@ def swap(db, block):
 def clock_source(inst):
     """The clock port that reaches a flop, through clock gates."""
     net = inst.findITerm("CLK").getNet()
-    for _ in range(64):
+    for _ in range(256):
         if net is None:
             return None
         bterms = list(net.getBTerms())

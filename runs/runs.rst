@@ -65,5 +65,24 @@ once the run reaches clock tree synthesis and routing.
      - not run
      - 154,202 with tiles, SLVT 0%
 
-The records: ``sizing.rst``, ``first_placement.rst`` and
-``second_placement.rst``.
+   * - first full pass
+     - fme_tile
+     - global route (detailed route running at the end of the pass)
+     - 0
+     - 0
+     - +10.01
+     - 8,807, then 0 after the bank-row fixes
+     - not run
+     - 10,660 cells and macros (57%), 2,574 hold buffers
+   * - first full pass
+     - fme_top
+     - global route, on early tile views
+     - -1,555
+     - -209,770
+     - -151
+     - 0
+     - not run
+     - 163,281 with tiles (72%), 29,701 hold buffers
+
+The records: ``sizing.rst``, ``first_placement.rst``,
+``second_placement.rst`` and ``first_full_pass.rst``.

@@ -58,6 +58,10 @@ def load(path):
     return block
 
 
+def micron_to_dbu(block, value):
+    return round(value * block.getDbUnitsPerMicron())
+
+
 def micron(block, value):
     return value / block.getDbUnitsPerMicron()
 
@@ -118,7 +122,8 @@ def check_tile_macros(block):
     bottoms = {bank.getBBox().yMin() for bank in banks}
     if len(bottoms) != 1:
         fail("bank SRAMs are not in one row")
-    if any(bank.getBBox().yMax() != core.yMax() for bank in banks):
+    # flush up to the shift that puts the SRAM pins on the M4 tracks
+    if any(core.yMax() - bank.getBBox().yMax() > micron_to_dbu(block, 0.048) for bank in banks):
         fail("bank row is not flush with the north core edge")
     if banks[0].getBBox().xMin() != core.xMin():
         fail("first bank is not flush with the west core edge")
@@ -268,7 +273,7 @@ def check_layers(block, level, settings):
 def clock_port(flop):
     """The clock port that reaches a flop, through the tree's buffers and gates."""
     net = flop.findITerm("CLK").getNet()
-    for _ in range(64):
+    for _ in range(256):
         if net is None:
             return None
         bterms = list(net.getBTerms())

@@ -36,3 +36,5 @@ ROUTING_ADJUSTMENT := 0.25
 # banks crosses the SRAM row), so the first pass routes on and counts faults.
 ALLOW_CONGESTION := 1
 DETAILED_ROUTE_ITERATIONS := 20
+ROUTE_TOP_LAYER := M5
+HOLD_BUFFER_PERCENT := 20

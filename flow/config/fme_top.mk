@@ -38,3 +38,7 @@ HOLD_MARGIN := 10
 ROUTING_ADJUSTMENT := 0.25
 ALLOW_CONGESTION := 0
 DETAILED_ROUTE_ITERATIONS := 64
+ROUTE_TOP_LAYER := M7
+# The top's gated branches came out up to 240 ps later than its free
+# registers, and hold repair stopped at the default 20% buffer cap (RSZ-0060).
+HOLD_BUFFER_PERCENT := 60
