@@ -160,10 +160,17 @@ $(TILE_VIEWS) &: build/fme_tile/stamps/abstract
 	$(call run,6_abstract_typical,env CORNER=typical $(OPENROAD) flow/abstract.tcl)
 
 tile-abstract: $(TILE_VIEWS)
+
+# The top's synthesis sees the tile as a black box, from a view of the placed
+# tile, so that CI can synthesize the top without routing the tile.
+build/fme_tile/stamps/synth_view: build/fme_tile/5_place.odb flow/synth_view.tcl constraints/fme_tile/abstract.sdc $(LOAD_FILES) FORCE
+	$(call stamp,$(THREADS))
+build/fme_tile/fme_tile_synth.lib: build/fme_tile/stamps/synth_view
+	$(call run,5_synth_view,env CORNER=typical $(OPENROAD) flow/synth_view.tcl)
 .PHONY: tile-abstract
 
 # The top reads the tile through its abstract.
-build/fme_top/stamps/synth: build/fme_tile/fme_tile_typical.lib
+build/fme_top/stamps/synth: build/fme_tile/fme_tile_synth.lib
 build/fme_top/stamps/floorplan: build/fme_tile/fme_tile.lef build/fme_tile/fme_tile_slow.lib
 
 clean:

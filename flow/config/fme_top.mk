@@ -7,7 +7,7 @@ VT_ORDER := LVT RVT
 SYNTH_HIERARCHY := 1
 DESIGN := fme_top
 BLOCKS := fme_tile
-BLOCK_LIBS := build/fme_tile/fme_tile_typical.lib
+BLOCK_LIBS := build/fme_tile/fme_tile_synth.lib
 # The kit macros are known to synthesis, since the wrappers are read with the rest of rtl/.
 MACROS := fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
 
