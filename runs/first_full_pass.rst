@@ -155,8 +155,11 @@ Figures
 Not run in this pass: detailed routing of the top, fill and GDS of either
 level, the tile's final timing views, ``signoff run`` on a routed level, the
 own scripts that read final layouts (scan shift on ``9_final.v``, flat
-timing, IR split), and the hand-off. The own scripts were run on placed and
-clock-tree databases while they were written: the scan shift simulation
-passed all 8 tile chains (607 flops, the last 603) and all 74 top chains (9
-of 840 on ``clk``, 144 on ``pclk``, 64 through the tiles), and the
-through-bus check passed 289 bits with 3 flops each.
+timing, IR split), and the hand-off. The scan shift simulation was run on the
+netlists written from both levels' clock-tree databases (the flow's own
+stitching, hold buffers included): all 8 tile chains (607 flops, the last
+603) and all 74 top chains (8 of 840 and one of 835 on ``clk``, 144 on
+``pclk``, 64 through the tiles) returned the pattern after exactly their
+length. The through-bus check passed 289 bits with 3 flops each on the
+synthesized and placed top. CI (``.ci/run`` on a clean clone with an empty
+HOME) passed in 8 min 21 s, coverage included.
