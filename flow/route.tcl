@@ -9,9 +9,17 @@ set reports $build/reports
 detailed_route -output_drc $reports/route_drc.rpt -or_seed 1 -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
 
+# The routed database is kept before fill, so that a fault after the
+# router (an hour at 8 threads) costs no second route.
+write_db $build/8_route_nofill.odb
+
 # Fill cells carry no metal above M1 rails, so they go in after routing.
-filler_placement [lmap vt $::env(VT_ORDER) { format "FILLER_ASAP7_75t_%s FILLERxp5_ASAP7_75t_%s" \
-  [string map {LVT L RVT R SLVT SL} $vt] [string map {LVT L RVT R SLVT SL} $vt] }]
+set fillers {}
+foreach vt $::env(VT_ORDER) {
+  set tag [string map {SLVT SL LVT L RVT R} $vt]
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_antennas -report_file $reports/route_antenna.rpt

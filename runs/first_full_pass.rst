@@ -89,8 +89,17 @@ cross their pins (bank 0 then failed as well). A third, a core grid 4 um
 from the SRAMs instead of 2, stays, since it keeps the stacked vias of the
 first M5 strap away from the pin edges, though it was not the cause. Moving
 each SRAM by 24 nm so that its pins sit on the M4 tracks gave 1,351 planar
-access points and no via-only pin, and the detailed route then ran past the
-point where it had stopped.
+access points and no via-only pin. The detailed route then finished in 13
+iterations, with violations falling 15,491, 3,670, 2,868, 587, 400, 317,
+178, 172, 100, 93, 56, 30, 30 and then 0, and 368,806 vias. It took 56 min
+at 8 threads (4 h 42 min of CPU) and 13.8 GB.
+
+The stage still failed after the router: the filler list was handed to
+``filler_placement`` as a list of lists (``DPL-0039 ... did not match any
+masters``), and the routed database was not written. The list is fixed (a
+test on the global-routed tile placed 112,321 fillers), and the stage now
+writes ``8_route_nofill.odb`` before fill. The route was started again at
+the end of the pass.
 
 Top clock tree
 --------------
@@ -145,6 +154,12 @@ Figures
      - 29,701
      -
      - 163,281 with tiles (72%)
+   * - fme_tile, detailed route
+     -
+     -
+     -
+     - 0 violations after 13 iterations
+     -
    * - fme_top, global route
      - see the stage log
      -
@@ -152,8 +167,8 @@ Figures
      - 0
      -
 
-Not run in this pass: detailed routing of the top, fill and GDS of either
-level, the tile's final timing views, ``signoff run`` on a routed level, the
+Not run in this pass: detailed routing of the top, a kept routed tile
+(see above), fill and GDS of either level, the tile's final timing views, ``signoff run`` on a routed level, the
 own scripts that read final layouts (scan shift on ``9_final.v``, flat
 timing, IR split), and the hand-off. The scan shift simulation was run on the
 netlists written from both levels' clock-tree databases (the flow's own

@@ -67,12 +67,12 @@ once the run reaches clock tree synthesis and routing.
 
    * - first full pass
      - fme_tile
-     - global route (detailed route running at the end of the pass)
+     - detailed route (0 violations; the database was lost to a fill fault and the route rerun)
      - 0
      - 0
      - +10.01
      - 8,807, then 0 after the bank-row fixes
-     - not run
+     - 0 router violations
      - 10,660 cells and macros (57%), 2,574 hold buffers
    * - first full pass
      - fme_top
