@@ -79,8 +79,8 @@ $$($(1)_BUILD)/5_place.odb: $$($(1)_BUILD)/stamps/place
 	$$(call run,5_place,$$(OPENROAD) flow/place.tcl)
 	$$(call run,5_image,env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=5_place IMAGE_NAME=place $$(OPENROAD) flow/image.tcl)
 
-$$($(1)_BUILD)/stamps/cts: $$($(1)_BUILD)/5_place.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) $$($(1)_BLOCK_FAST_LIBS) flow/cts.tcl flow/scan.py flow/cts_repair.tcl FORCE
-	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_CTS_ROOT_BUFFER) $$($(1)_CTS_BUFFERS) $$($(1)_CTS_ARGS) $$($(1)_CTS_DELAY_BUFFER) $$($(1)_CTS_DELAY_STEP) $$($(1)_SETUP_MARGIN) $$($(1)_HOLD_MARGIN) $$($(1)_HOLD_BUFFER_PERCENT) $$($(1)_MAX_ROUTING_LAYER))
+$$($(1)_BUILD)/stamps/cts: $$($(1)_BUILD)/5_place.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) $$($(1)_BLOCK_FAST_LIBS) flow/cts.tcl flow/trunk.tcl flow/scan.py flow/cts_repair.tcl $$($(1)_BLOCK_LATENCY) FORCE
+	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_CTS_ROOT_BUFFER) $$($(1)_CTS_BUFFERS) $$($(1)_CTS_ARGS) $$($(1)_CTS_DELAY_BUFFER) $$($(1)_CTS_DELAY_STEP) $$($(1)_SETUP_MARGIN) $$($(1)_HOLD_MARGIN) $$($(1)_HOLD_BUFFER_PERCENT) $$($(1)_MAX_ROUTING_LAYER) $$($(1)_TRUNK_TAP_BUFFER) $$($(1)_TRUNK_STEP))
 $$($(1)_BUILD)/6_cts.odb: $$($(1)_BUILD)/stamps/cts
 	$$(call run,6_1_cts,env CORNERS="slow fast" $$(OPENROAD) flow/cts.tcl)
 	$$(call run,6_2_scan_stitch,$$(OPENROAD_PYTHON) flow/scan.py --stitch --input $$($(1)_BUILD)/6_1_tree.odb --output $$($(1)_BUILD)/6_2_scan.odb)
@@ -96,7 +96,12 @@ $$($(1)_BUILD)/stamps/route: $$($(1)_BUILD)/7_grt.odb $$(LOAD_FILES) $$($(1)_SDC
 $$($(1)_BUILD)/8_route.odb: $$($(1)_BUILD)/stamps/route
 	$$(call run,8_route,$$(OPENROAD) flow/route.tcl)
 
-$$($(1)_BUILD)/stamps/final: $$($(1)_BUILD)/8_route.odb $$(LOAD_FILES) $$($(1)_SDC) flow/final.tcl flow/gds.sh flow/image.tcl $$($(1)_BLOCK_GDS) FORCE
+$$($(1)_BUILD)/stamps/eco: $$($(1)_BUILD)/8_route.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) $$($(1)_BLOCK_FAST_LIBS) flow/eco.tcl FORCE
+	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_ROUTE_TOP_LAYER) $$($(1)_ROUTING_ADJUSTMENT) $$($(1)_HOLD_MARGIN) $$($(1)_HOLD_BUFFER_PERCENT) $$($(1)_DETAILED_ROUTE_ITERATIONS))
+$$($(1)_BUILD)/8_eco.odb: $$($(1)_BUILD)/stamps/eco
+	$$(call run,8_eco,env CORNERS="slow fast" $$(OPENROAD) flow/eco.tcl)
+
+$$($(1)_BUILD)/stamps/final: $$($(1)_BUILD)/8_eco.odb $$(LOAD_FILES) $$($(1)_SDC) flow/final.tcl flow/gds.sh flow/image.tcl $$($(1)_BLOCK_GDS) FORCE
 	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_MAX_ROUTING_LAYER) $$($(1)_IMAGE_RESOLUTION) $$($(1)_BANK_BUFFER))
 $$($(1)_BUILD)/9_final.odb: $$($(1)_BUILD)/stamps/final
 	$$(call run,9_final,$$(OPENROAD) flow/final.tcl)
@@ -118,8 +123,9 @@ $(2)-check: $$($(1)_BUILD)/check.ok
 $(2)-cts: $$($(1)_BUILD)/6_cts.odb
 $(2)-grt: $$($(1)_BUILD)/7_grt.odb
 $(2)-route: $$($(1)_BUILD)/8_route.odb
+$(2)-eco: $$($(1)_BUILD)/8_eco.odb
 $(2)-final: $$($(1)_BUILD)/9_final.odb
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-gpl $(2)-place $(2)-check $(2)-cts $(2)-grt $(2)-route $(2)-final
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-gpl $(2)-place $(2)-check $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-final
 
 build/$(1)/%: export DESIGN = $(1)
 build/$(1)/%: export BUILD_DIR = build/$(1)
@@ -131,7 +137,7 @@ endef
 
 # level settings, each copied under the level's prefix
 SETTINGS := VT_ORDER SYNTH_HIERARCHY IMAGE_RESOLUTION BLOCKS BLOCK_LIBS BLOCK_LEFS MACROS CORE_UTILIZATION ASPECT_RATIO PIN_LAYER SUPPLY_PIN_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SPINE_WIDTH TILE_CHANNEL NORTH_BAND \
-  CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS CTS_DELAY_BUFFER CTS_DELAY_STEP SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ALLOW_CONGESTION DETAILED_ROUTE_ITERATIONS BANK_BUFFER ROUTE_TOP_LAYER HOLD_BUFFER_PERCENT
+  CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS CTS_DELAY_BUFFER CTS_DELAY_STEP SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ALLOW_CONGESTION DETAILED_ROUTE_ITERATIONS BANK_BUFFER ROUTE_TOP_LAYER HOLD_BUFFER_PERCENT TRUNK_TAP_BUFFER TRUNK_STEP
 $(foreach name,$(SETTINGS),$(eval $(name) :=))
 include flow/config/fme_tile.mk
 $(foreach name,$(SETTINGS),$(eval fme_tile_$(name) := $($(name))))
@@ -142,6 +148,7 @@ $(foreach name,$(SETTINGS),$(eval $(name) :=))
 fme_top_BLOCK_SLOW_LIBS := build/fme_tile/fme_tile_slow.lib
 fme_top_BLOCK_FAST_LIBS := build/fme_tile/fme_tile_fast.lib
 fme_top_BLOCK_GDS := build/fme_tile/9_final.gds
+fme_top_BLOCK_LATENCY := build/fme_tile/fme_tile_slow.latency
 
 $(eval $(call level,fme_tile,tile))
 $(eval $(call level,fme_top,top))
@@ -150,11 +157,12 @@ build/fme_tile/9_final.gds build/fme_tile/9_final.def build/fme_tile/9_final.v b
 build/fme_top/9_final.gds build/fme_top/9_final.def build/fme_top/9_final.v build/fme_top/9_final.spef: build/fme_top/9_final.odb
 
 # tile abstract, one corner a session
-TILE_VIEWS := build/fme_tile/fme_tile.lef $(foreach corner,slow fast typical,build/fme_tile/fme_tile_$(corner).lib)
+TILE_VIEWS := build/fme_tile/fme_tile.lef $(foreach corner,slow fast typical,build/fme_tile/fme_tile_$(corner).lib build/fme_tile/fme_tile_$(corner).latency)
 
 build/fme_tile/stamps/abstract: build/fme_tile/9_final.odb flow/abstract.tcl constraints/fme_tile/abstract.sdc $(fme_tile_SDC) $(LOAD_FILES) FORCE
 	$(call stamp,$(THREADS))
 $(TILE_VIEWS) &: build/fme_tile/stamps/abstract
+	rm -f $(TILE_VIEWS)
 	$(call run,6_abstract_slow,env CORNER=slow $(OPENROAD) flow/abstract.tcl)
 	$(call run,6_abstract_fast,env CORNER=fast $(OPENROAD) flow/abstract.tcl)
 	$(call run,6_abstract_typical,env CORNER=typical $(OPENROAD) flow/abstract.tcl)

@@ -22,6 +22,12 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins held back"
 
+# A level with blocks feeds their clock pins from its own trunk.
+if {$::env(BLOCKS) ne ""} {
+  source flow/trunk.tcl
+  set held_blocks [hold_block_clocks]
+}
+
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   {*}$::env(CTS_ARGS)
@@ -161,6 +167,11 @@ puts "cts: $delay_count delay buffers ahead of [dict size $gated_pins] clock gat
 dict for {gate pins} $gated_pins {
   puts [format "cts: %s registers %d, mean late arrival %.1f ps, free registers %.1f ps" \
     [$gate getName] [llength $pins] [mean_late_arrival $pins] [free_target $gate]]
+}
+
+if {$::env(BLOCKS) ne ""} {
+  build_block_trunk $held_blocks
+  estimate_parasitics -placement
 }
 
 report_clock_skew

@@ -10,6 +10,14 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 
+# The stitch follows the clock leaves, so a chain's link to the next leaf, to
+# its scan output or to a block's scan input can span much of the level: at
+# the top, unbuffered links of several hundred um broke the slew limit and
+# missed setup by up to 1.5 ns at the flow's 1.25 ns. They are buffered here.
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
 # Buffer removal would take out the bank channel buffers that placement added.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations \

@@ -1,6 +1,6 @@
 # Final database, netlist, DEF, parasitics and timing report
 source flow/load.tcl
-load_database $build/8_route.odb 1
+load_database $build/8_eco.odb 1
 set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M2-$::env(ROUTE_TOP_LAYER)
 
 # The database and DEF are written before extraction, which drops the
@@ -12,6 +12,9 @@ write_verilog -include_pwr_gnd $build/9_final_pg.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_final.spef
+# The report reads the written SPEF, as sign-off does: with the extractor's
+# own annotation, hold on the tile's scan inputs read 106 ps worse.
+read_spef $build/9_final.spef
 
 check_stage
 

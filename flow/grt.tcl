@@ -16,7 +16,9 @@ if {$::env(ALLOW_CONGESTION)} {
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 30 -verbose {*}$congestion_args
 
 estimate_parasitics -global_routing
-repair_design
+# Extraction after detailed routing read slews up to 48 ps over the 320 ps
+# limit where global-route estimates had met it, so repair keeps a margin.
+repair_design -slew_margin 20 -cap_margin 20
 # Buffer removal would take out the bank channel buffers that placement added.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations \

@@ -172,6 +172,21 @@ def last_not_sync(chain):
     fail("a chain holds only synchronizer first stages")
 
 
+def port_location(bterm):
+    """The centre of a port's first pin, where its buffer is put, so that a
+    chain's long link lies inside the level, where repair can buffer it."""
+    pins = list(bterm.getBPins())
+    if not pins:
+        fail(f"port {bterm.getName()} has no pin")
+    box = pins[0].getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def move_beside(inst, near):
+    inst.setLocation(int(near[0]), int(near[1]))
+    inst.setPlacementStatus("PLACED")
+
+
 def new_buffer(block, master, name, near):
     inst = odb.dbInst_create(block, master, name)
     inst.setLocation(int(near[0]), int(near[1]))
@@ -208,13 +223,18 @@ def stitch(db, block, level):
             if scan_in is None:
                 fail(f"no port scan_in[{port}]")
             net = port_load_net(block, scan_in)
-            if net is scan_in.getNet() and not any(True for _ in net.getITerms()):
+            # (odb hands out a new wrapper for each query, so nets compare by id)
+            if net.getId() == scan_in.getNet().getId() and not any(True for _ in net.getITerms()):
                 # no port buffer yet, since the port had no load
                 inner = odb.dbNet_create(block, f"scan_in_{port}_buffered")
-                buffer = new_buffer(block, buffer_master, f"scan_in_{port}_buffer", location(chain[0]))
+                buffer = new_buffer(block, buffer_master, f"scan_in_{port}_buffer", port_location(scan_in))
                 buffer.findITerm("A").connect(net)
                 buffer.findITerm("Y").connect(inner)
                 net = inner
+            else:
+                driver = net.getFirstOutput()
+                if driver is not None and driver.getInst().getMaster().getName().startswith("BUF"):
+                    move_beside(driver.getInst(), port_location(scan_in))
             chain[0].findITerm("SI").connect(net)
 
             # QN to the next SI
@@ -237,11 +257,12 @@ def stitch(db, block, level):
             if (driver is not None and driver.getInst().getMaster().getName().startswith("BUF")
                     and len(list(port_net.getBTerms())) == 1):
                 driver.getInst().findITerm("A").connect(tail.getNet())
+                move_beside(driver.getInst(), port_location(scan_out))
             else:
                 scan_out.disconnect()
                 outer = odb.dbNet_create(block, f"scan_out_{port}")
                 scan_out.connect(outer)
-                buffer = new_buffer(block, buffer_master, f"scan_out_{port}_buffer", location(chain[-1]))
+                buffer = new_buffer(block, buffer_master, f"scan_out_{port}_buffer", port_location(scan_out))
                 buffer.findITerm("A").connect(tail.getNet())
                 buffer.findITerm("Y").connect(outer)
             record[port] = {"clock": clock, "length": len(chain),

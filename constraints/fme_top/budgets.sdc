@@ -38,9 +38,20 @@ for {set chain 0} {$chain < 73} {incr chain} {
 }
 set core_scan_in [get_ports [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]
 set core_scan_out [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]
-set_input_delay {*}$outside -max 500 $core_scan_in
+# The scan ports sit on the south edge, and a chain's link to them can span
+# the die. The tester drives and samples them only in scan shift, at 10 ns,
+# where they take the stream budgets (500 ps in, 600 ps out). With scan_en
+# at 0 in func mode, scan_in reaches only the unselected input of the scan
+# multiplexers and scan_out carries a register that nothing samples, so
+# there (and in the flow, which times shift paths at the core period) they
+# take 100 ps of the cycle outside, as the mode file sets.
+if {![info exists scan_port_budget]} {
+  error "budgets: the mode file sets scan_port_budget before sourcing the budgets"
+}
+lassign $scan_port_budget scan_input_max scan_output_max
+set_input_delay {*}$outside -max $scan_input_max $core_scan_in
 set_input_delay {*}$outside -min 0 $core_scan_in
-set_output_delay {*}$outside -max 600 $core_scan_out
+set_output_delay {*}$outside -max $scan_output_max $core_scan_out
 set_output_delay {*}$outside -min 0 $core_scan_out
 
 # APB clock ports

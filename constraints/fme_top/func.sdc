@@ -12,4 +12,6 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/fme_top/environment.sdc
 source constraints/fme_top/crossings.sdc
+# scan port budgets in ps (input, output): outside share of the cycle for ports that only scan shift uses
+set scan_port_budget {100 100}
 source constraints/fme_top/budgets.sdc

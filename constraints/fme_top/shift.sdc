@@ -15,4 +15,6 @@ set_case_analysis 1 [get_ports {rst_n preset_n}]
 
 source constraints/fme_top/environment.sdc
 source constraints/fme_top/crossings.sdc
+# scan port budgets in ps (input, output): the stream budgets, since the tester shifts through them
+set scan_port_budget {500 600}
 source constraints/fme_top/budgets.sdc

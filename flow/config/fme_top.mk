@@ -30,6 +30,10 @@ CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 CTS_ARGS :=
 CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 CTS_DELAY_STEP := 18
+# Own trunk down the spine (flow/trunk.tcl): repeaters every TRUNK_STEP um
+# from the clock port, and a tap buffer beside each tile's clk pin.
+TRUNK_TAP_BUFFER := BUFx8_ASAP7_75t_L
+TRUNK_STEP := 60
 SETUP_MARGIN := 20
 # Hold inside a block reads a few ps worse in flat timing than alone.
 HOLD_MARGIN := 10
