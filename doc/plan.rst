@@ -420,20 +420,36 @@ covers in one cycle (the tile's port budget note).
 Clocking
 --------
 
-``clk`` enters at the north edge above the spine. The top's tree runs a
-trunk down the spine with a tap for each tile row. A tile's ``clk`` pin is fed
-earlier than the spine registers that face it by the tile's own insertion
-delay, read from its timing model, so that the tile's boundary registers and
-those spine registers are clocked within 30 ps of each other at both corners.
-The SRAM clock pins hang on the register tree. ``pclk`` has its own small tree
-in the north band. In scan shift both clocks run at 10 ns through the same
-trees, and every clock gate is forced on by ``test_mode``.
+``clk`` enters at the north edge above the spine. The top builds its own
+trunk for the tiles (``flow/trunk.tcl``) and leaves its own registers to the
+stock tree builder:
 
-Output registers need an early clock, because an output budget counts from
-the clock edge at the pin. Through-bus stage 3 has 1,250 - 40 - 690 = 520 ps
-from the edge at ``clk`` to its output, and after about 80 ps of clock to
-output and output buffer its clock must arrive within about 440 ps. A trunk
-to the south edge (about 680 um at about 0.7 ps/um) would bring it at about
-475 ps, so stage 3 and every other output register get a maximum clock
-arrival (about 400 ps for stage 3) and early branches of the tree. This is
-checked by the sign-off port budgets once the tree is built.
+- Before the tree is built, the eight tiles' ``clk`` pins are taken off the
+  clock net, so that the builder sees only the top's registers and clock
+  gates.
+- After it, a chain of BUFx12f repeaters runs down the middle of the spine
+  from the clock port, one every 60 um (``TRUNK_STEP``), and a BUFx8 tap sits
+  beside each tile's ``clk`` pin; each repeater drives the taps within half a
+  step of it and the next repeater.
+- Each tile's pin must be fed earlier than the spine registers that face it
+  (those that its pins reach through logic only) by the tile's boundary
+  insertion delay: the mean late clock arrival at the tile's own boundary
+  registers, which the tile's abstract stage writes beside each timing view
+  (``fme_tile_CORNER.latency``). The timing model's own clock-tree path is
+  not used for this, because it is the latest sink inside the tile (an SRAM
+  clock or a gated branch), about 120 ps later than the boundary registers.
+- Delay buffers go ahead of the register tree's root until no tile needs its
+  clock earlier than the trunk can bring it, then ahead of each tap until
+  each tile's gap is within half a delay step (about 9 ps) at the slow corner.
+
+The stock builder cannot do this: it ignores ``set_clock_latency``, and
+with the tiles as sinks it balanced them against their model's latest clock
+path, which put the spine registers about 320 ps after the tiles' own
+registers (first full pass). The 30 ps limit between a tile's boundary
+registers and the spine registers that face them is checked in flat timing
+at both corners. The SRAM clock pins hang on the register tree. ``pclk`` has
+its own small tree in the north band. In scan shift both clocks run at 10 ns
+through the same trees, and every clock gate is forced on by ``test_mode``.
+
+Port budgets count from the mean clock arrival at the registers
+(``at_mean_arrival`` in the SDC), so the long trunk does not eat into them.

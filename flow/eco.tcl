@@ -135,7 +135,7 @@ for {set round 0} {$round < 10} {incr round} {
 set total_hold 0
 set total_setup 0
 for {set round 0} {$round < 20} {incr round} {
-  lassign [swap_round min $::env(HOLD_MARGIN) -1] failing swapped
+  lassign [swap_round min $::env(ECO_HOLD_MARGIN) -1] failing swapped
   puts "eco: hold round $round: $failing paths under the margin, $swapped cells swapped slower"
   incr total_hold $swapped
   if {!$swapped} break

@@ -1,8 +1,11 @@
 # Global route, and repair with wire parasitics from the routes
 source flow/load.tcl
-load_database $build/6_cts.odb 1
+# A level with blocks starts from its rebalanced trunk (flow/grt_trunk.tcl).
+load_database $build/$::env(GRT_INPUT).odb 1
 
-set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M2-$::env(ROUTE_TOP_LAYER)
+# Clock wires are estimated on M5 before global routing (flow/load.tcl). A
+# level can hold its clock nets to the layers near it (CLOCK_BOTTOM_LAYER).
+set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock $::env(CLOCK_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
 set_global_routing_layer_adjustment M2-$::env(ROUTE_TOP_LAYER) $::env(ROUTING_ADJUSTMENT)
 
 set reports $build/reports
@@ -21,8 +24,14 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 # Buffer removal would take out the bank channel buffers that placement added.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+# Hold repair here reroutes each changed net globally, buffer by buffer: at
+# the top (3,042 endpoints) it had not ended after 36 minutes outside an
+# incremental route, nor after 12 inside one. A level can leave hold to the clock-tree
+# stage's margin and the ECO stage (GRT_HOLD_REPAIR = 0).
+if {$::env(GRT_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+}
 
 # Repair moved and added cells, so they are legalized and their routes redone.
 detailed_placement

@@ -149,6 +149,19 @@ proc trunk_insert {cell net_name load_pins x y name} {
   return [list [[$driver getInst] getName] [$net getName]]
 }
 
+# gap of a block: how much later its pin may be fed than it is now
+proc trunk_gaps {taps facing target} {
+  set gaps [dict create]
+  foreach tap $taps {
+    set inst [lindex $tap 0]
+    set name [$inst getName]
+    set pin_arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    set registers [trunk_mean_arrival [dict get $facing $name]]
+    dict set gaps $name [expr {$registers - [dict get $target $name] - $pin_arrival}]
+  }
+  return $gaps
+}
+
 # After the tree. held is what hold_block_clocks returned; the register tree
 # hangs on the same clock net.
 proc build_block_trunk {held} {
@@ -230,18 +243,6 @@ proc build_block_trunk {held} {
     dict set target [$inst getName] [block_latency [[$inst getMaster] getName]]
   }
 
-  # gap of a block: how much later its pin may be fed than it is now
-  proc trunk_gaps {taps facing target} {
-    set gaps [dict create]
-    foreach tap $taps {
-      set inst [lindex $tap 0]
-      set name [$inst getName]
-      set pin_arrival [get_property [get_pins $name/clk] arrival_max_rise]
-      set registers [trunk_mean_arrival [dict get $facing $name]]
-      dict set gaps $name [expr {$registers - [dict get $target $name] - $pin_arrival}]
-    }
-    return $gaps
-  }
 
   # the register tree goes later until no block needs feeding before its tap,
   # so that each tap's delay buffers can then centre its gap within half a step
@@ -299,5 +300,103 @@ proc build_block_trunk {held} {
   set worst [tcl::mathfunc::max {*}[lmap g [dict values $gaps] {expr {abs($g)}}]]
   if {$worst > $delay_step} {
     error "trunk: a block's boundary is [format %.1f $worst] ps off its facing registers"
+  }
+}
+
+# After global routing: the trunk was balanced with placement estimates, in
+# which every clock wire is an M5 wire. Each tap's gap is measured again with
+# the global routes' parasitics, and its delay buffers are added to or taken
+# off until the gap is within half a delay step, or no buffer is left to take.
+proc trunk_remove_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+# A delay buffer ahead of a tap, made in odb: insert_buffer crashed in the
+# detailed placer's macro check (Opendp::pointOffMacro) after global routing.
+proc trunk_add_delay {tap_inst cell name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} { error "trunk: no cell $cell" }
+  set input [$tap_inst findITerm A]
+  set upstream [$input getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  lassign [$tap_inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $input disconnect
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+}
+
+proc rebalance_block_trunk {estimate} {
+  set block [ord::get_db_block]
+  set delay_cell $::env(CTS_DELAY_BUFFER)
+  set delay_step $::env(CTS_DELAY_STEP)
+  set taps {}
+  set facing [dict create]
+  set target [dict create]
+  foreach inst [block_insts] {
+    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clktrunk_tap* [[$driver getInst] getName]]} {
+      error "trunk: [$inst getName] is not fed by a trunk tap"
+    }
+    lappend taps [list $inst [[$driver getInst] getName] 0]
+    dict set facing [$inst getName] [facing_registers $inst]
+    dict set target [$inst getName] [block_latency [[$inst getMaster] getName]]
+  }
+  set added 0
+  set removed 0
+  # A tap whose correction changes direction is left where it is: a buffer
+  # on a net without a global route yet is estimated coarsely, and the first
+  # trial swung some taps back and forth for all of its 32 rounds.
+  set last [dict create]
+  for {set round 0} {$round < 12} {incr round} {
+    set gaps [trunk_gaps $taps $facing $target]
+    puts [format "trunk: round %d after global route, gaps %s ps" $round \
+      [join [lmap gap [dict values $gaps] {format %.1f $gap}] " "]]
+    set changed 0
+    foreach tap $taps {
+      lassign $tap inst name
+      set gap [dict get $gaps [$inst getName]]
+      set tap_inst [$block findInst $name]
+      set direction [expr {$gap > $delay_step / 2.0 ? 1 : ($gap < -$delay_step / 2.0 ? -1 : 0)}]
+      if {$direction == 0} continue
+      if {[dict exists $last $name] && [dict get $last $name] != $direction} continue
+      dict set last $name $direction
+      if {$direction > 0} {
+        trunk_add_delay $tap_inst $delay_cell clktrunk_delay_grt_$added
+        incr added
+        incr changed
+      } else {
+        set feeder [[[$tap_inst findITerm A] getNet] getFirstOutput]
+        if {$feeder eq "NULL"} continue
+        set feeder_inst [$feeder getInst]
+        if {![string match clktrunk_delay* [$feeder_inst getName]]} continue
+        trunk_remove_buffer $feeder_inst
+        incr removed
+        incr changed
+      }
+    }
+    if {!$changed} break
+    estimate_parasitics $estimate
+  }
+  puts "trunk: after global route, $added delay buffers added and $removed taken off ahead of the taps"
+  set gaps [trunk_gaps $taps $facing $target]
+  foreach tap $taps {
+    set name [[lindex $tap 0] getName]
+    puts [format "trunk: %s clk pin %.1f ps, %d facing registers at %.1f ps, gap %.1f ps" \
+      $name [get_property [get_pins $name/clk] arrival_max_rise] \
+      [llength [dict get $facing $name]] [trunk_mean_arrival [dict get $facing $name]] [dict get $gaps $name]]
   }
 }

@@ -38,3 +38,9 @@ ALLOW_CONGESTION := 1
 DETAILED_ROUTE_ITERATIONS := 20
 ROUTE_TOP_LAYER := M5
 HOLD_BUFFER_PERCENT := 20
+# hold repair after global route as well as after the clock tree
+# hold margin of the post-route threshold-flavour swaps (flow/eco.tcl)
+ECO_HOLD_MARGIN := 10
+GRT_HOLD_REPAIR := 1
+# lowest layer of clock wires in global routing
+CLOCK_BOTTOM_LAYER := M2

@@ -37,6 +37,17 @@ TRUNK_STEP := 60
 SETUP_MARGIN := 20
 # Hold inside a block reads a few ps worse in flat timing than alone.
 HOLD_MARGIN := 10
+# hold margin of the post-route threshold-flavour swaps (flow/eco.tcl)
+ECO_HOLD_MARGIN := 10
+# Hold is repaired after the clock tree only: at global route each buffer
+# costs a global reroute, and 3,042 endpoints had not been repaired after 36
+# minutes. A 50 ps margin at the clock tree instead took 19,960 buffers, left
+# -97 ps and cost 169 ps of setup, so the margin stays at 10 ps.
+GRT_HOLD_REPAIR := 0
+# Global-route parasitics moved the worst hold from +10 to -56 ps (a scan
+# link's SI pin). Clock wires are held to M4 and above, to bring them nearer
+# the M5 wires that the clock-tree stage estimates.
+CLOCK_BOTTOM_LAYER := M4
 
 # routing
 ROUTING_ADJUSTMENT := 0.25
