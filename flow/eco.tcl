@@ -15,9 +15,8 @@ load_database $build/8_route.odb 1
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc extract_both_corners {spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
+# parasitics extracted in a session of their own (flow/extract.tcl)
+proc read_both_corners {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -90,7 +89,7 @@ proc swap_round {min_max margin step} {
 }
 
 set reports $build/reports
-extract_both_corners $build/8_eco.spef
+read_both_corners $build/8_route.spef
 report_corners "before"
 
 # Drivers of nets over the slew or capacitance limit go to a faster flavour,

@@ -28,6 +28,14 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# Result bits that the format holds at zero: bits 47 to 41 of both result
+# beats (interface, result packet), and bit 31, the sign of a squared
+# distance, which is never negative. The top's row station drops all eight.
+[[allow]]
+what = "constant_output"
+names = ["rs_data[31]", "rs_data[41]", "rs_data[42]", "rs_data[43]", "rs_data[44]", "rs_data[45]", "rs_data[46]", "rs_data[47]"]
+reason = "reserved result bits (47 to 41) and the sign of a squared distance (31) are zero by the result format; the top does not read them"
+
 # scan inserted after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
