@@ -40,8 +40,18 @@ enter at the north edge. Every crossing between them goes through a
 two-flop synchronizer or is held data qualified by one, and is bounded in the
 SDC by ``set_max_delay`` with the hold check removed. In scan shift both
 clocks run at 10 ns. The through-bus is timed on ``clk`` only, with 560 ps of
-input delay and 690 ps of output delay, so its output register needs an
-early branch of the clock tree.
+input delay and 690 ps of output delay.
+
+Port budgets count from the mean clock arrival at the registers of each
+level, not from the clock pin, as the SDC states with ``at_mean_arrival``.
+The top's registers are clocked well after its ``clk`` pin: the trunk that
+feeds the tiles runs about 600 um down the spine, and each tile's pin is fed
+ahead of the spine registers that face it by the tile's boundary insertion
+delay (260.7 ps at the slow corner and 168.7 ps at the fast one, in
+``fme_tile_CORNER.latency`` beside the timing views). The insertion delay of
+the top's registers at each corner is in the sign-off record
+(``runs/signoff.csv``, figure ``clock_latency_ns``) once the top's sign-off
+has run; the chip's clock tree balances against that figure.
 
 Resets
 ------
