@@ -83,6 +83,26 @@ once the run reaches clock tree synthesis and routing.
      - 0
      - not run
      - 163,281 with tiles (72%), 29,701 hold buffers
+   * - second full pass
+     - fme_tile
+     - GDS and a whole ``signoff run`` (25 pass; ir and clocks open)
+     - +208 (sign-off, SS)
+     - 0
+     - +10.1 (sign-off, all corners)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 10,664 cells and macros (57%), 2,576 hold buffers
+   * - second full pass
+     - fme_top
+     - global route on the tile's final views; detailed route stopped at
+       the end of the session
+     - 0 (global route)
+     - 0
+     - -52 (global route, not repaired there)
+     - 0
+     - 9,990 router violations after its first pass
+     - 161,626 with tiles (72%), 7,795 hold buffers
 
 The records: ``sizing.rst``, ``first_placement.rst``,
-``second_placement.rst`` and ``first_full_pass.rst``.
+``second_placement.rst``, ``first_full_pass.rst`` and
+``second_full_pass.rst``.

@@ -93,3 +93,73 @@ Stages (``build/fme_tile/logs``):
    * - final, GDS
      - 68 s, 8 s
      - 3 M2 end segments of a few nm reshaped by KLayout's DEF reader
+
+Sign-off of the tile (``signoff run signoff/fme_tile.toml``, recorded in
+``runs/signoff.csv``): 25 checks pass, among them slack (setup +208.4 ps,
+hold +10.1 ps, both modes, SS, TT and FF with extracted parasitics), DRC,
+LVS, routing, electrical, gate-level simulation, equivalence and mutants;
+antenna is not applicable to the kit. Two fail and stand in
+``signoff/pending``:
+
+- ``ir``: VSS drop 1.202% against the tile's 1% (8.41 mV at
+  ``clkbuf_leaf_72_clk_regs``, 65.988 68.58 um, just south of the bank row);
+  VDD 0.899%.
+- ``clocks``: 33 of 4,852 clock pins over 60 ps of slew at TT (worst
+  93.6 ps). The leaf buffer ``clkbuf_leaf_4_clk_regs`` (BUFx8) drives 20
+  registers and a register file's ``rclk`` and ``wclk``, which the
+  clock-tree stage hangs on the nearest register leaf.
+
+The first sign-off run of this pass, on the database that the first swap
+ECO had written without the router's patches, failed routing (7,991
+minimum-area misses on M2 and thousands of corner-spacing misses), DRC
+(11,228 V1 enclosure misses among others in 42 sampled windows), LVS (3
+wires missing from the GDS) and structure (8 constant result bits, now
+listed with their reason). With the patches kept, all four pass.
+
+The tile's port registers lie within 31.8 ps of their mean clock arrival at
+SS (limit 62.5 ps). Scan shift of the final netlist passes all 8 chains
+(``make scan-shift-tile``). CI passed on a clean clone in 485 s.
+
+Top
+---
+
+Built from synthesis on the tile's final views (``make top-final
+TILE_VIEWS= fme_top_BLOCK_GDS=``, which reads the tile's views as they
+stand instead of rebuilding the tile):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis to placement
+     - 55 s, 9 s, 179 s, 152 s, 182 s
+     - WNS 0 at placement
+   * - clock tree, trunk, stitch, repair
+     - 232 s and 354 s
+     - WNS 0, TNS 0 (20 ps margin), hold +9.74 ps with 7,795 hold buffers;
+       48 delay buffers ahead of 86 clock gates; trunk gaps -12.4 to +8.9 ps
+   * - trunk on a first global route
+     - 211 s
+     - gaps -3.3 to +21.7 ps, then -15.2 to +4.9 ps with 3 delay buffers
+   * - global route and repair
+     - 574 s
+     - 0 overflow, 1,202,109 um, WNS 0, hold -52.3 ps (estimate; hold is not
+       repaired here), 423 buffers for slew and capacitance
+   * - detailed route
+     - stopped at the end of the session
+     - 9,990 violations after the first pass (22.6 min at 8 threads, 28 GB),
+       mostly on M2 and M3 (end-of-line keep-out 2,499 on M2, shorts 1,162
+       on M2, metal spacing 1,096 on M3, 567 on M1); the second pass took
+       about 20 minutes per third of the die, so the route could not end in
+       this session
+
+``signoff run --early`` on the global-routed top (with the stitched chains)
+passes lock, placement (taps), sdc and exceptions and fails constrained:
+11 scan inputs of registers in ``u_row_3`` are timed in no mode. Their cause
+was not analysed in this pass.
+
+Not reached for the top in this pass: ECO, GDS, the top's sign-off run,
+flat timing across both levels, the IR-drop split and the scan shift of the
+final top netlist. They stay in ``signoff/pending``.
