@@ -152,8 +152,22 @@ stand instead of rebuilding the tile):
      - 9,990 violations after the first pass (22.6 min at 8 threads, 28 GB),
        mostly on M2 and M3 (end-of-line keep-out 2,499 on M2, shorts 1,162
        on M2, metal spacing 1,096 on M3, 567 on M1); the second pass took
-       about 20 minutes per third of the die, so the route could not end in
-       this session
+       over 12 minutes for 40% of the die, so the route was stopped
+
+To see where the router struggles, the same global route was detail-routed
+again for two passes at 12 threads (a diagnosis run, not a flow stage; its
+report was read and not kept): 9,990 violations after the first pass and
+2,045 after the second, so the router was converging. Of the 2,045, 1,834
+lie in the spine beside the tile rows, 132 in the north band, 62 in the
+spine at the channels and 17 in the south band; none over a tile or in the
+channels between tiles. 409 involve a supply net; whether the grid's
+M2-to-M5 via stacks in the spine are their cause was not examined. The leading kinds are metal
+spacing on M3 (368) and M1 (344), end-of-line keep-out on M2 (270) and cut
+spacing on V3 (159). The spine's cells, hold buffers and tile pin access all
+share that 70 um strip: the next pass should give the router more room there
+(fewer hold buffers or a lower placement density in the spine), after a
+look at the supply shapes there, and let the route run to its end, which at about
+15 minutes a pass is several hours.
 
 ``signoff run --early`` on the global-routed top (with the stitched chains)
 passes lock, placement (taps), sdc and exceptions and fails constrained:
