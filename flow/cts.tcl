@@ -54,16 +54,20 @@ proc distance {iterm inst_b} {
   return [expr {abs($dx) + abs($dy)}]
 }
 
-# Each macro's clock pin goes onto the leaf net of its own clock's tree whose
-# buffer is nearest, so it is clocked with the registers around it.
-foreach pair $macro_clocks {
-  lassign $pair inst pin root
+# A macro's clock pin loads like 40 or more registers (25 fF), and the bank
+# SRAMs' pins lie at their far end from the registers, 90 um from the
+# nearest leaf. Hung on a register leaf, such a pin took that leaf's registers
+# to 94 ps of clock slew and itself to 265 ps, and the leaf buffer that drove
+# the long wire was the tile's worst point of supply drop. Each macro gets a
+# clock buffer of its own beside its clock pins, fed from the net above the
+# register leaf nearest to them, so that it is clocked one buffer below the
+# same branch as the registers around it.
+proc nearest_leaf {iterm root} {
   set best ""
   set best_distance 0
-  foreach buffer [$block getInsts] {
+  foreach buffer [[ord::get_db_block] getInsts] {
     if {![string match clkbuf* [$buffer getName]]} continue
-    set output [$buffer findITerm Y]
-    set leaf [$output getNet]
+    set leaf [[$buffer findITerm Y] getNet]
     if {$leaf eq "NULL"} continue
     set drives_flops 0
     foreach load [$leaf getITerms] {
@@ -71,17 +75,74 @@ foreach pair $macro_clocks {
     }
     if {!$drives_flops} continue
     if {[tree_root $leaf] ne $root} continue
-    set gap [distance [$inst findITerm $pin] $buffer]
+    set gap [distance $iterm $buffer]
     if {$best eq "" || $gap < $best_distance} {
-      set best $leaf
+      set best $buffer
       set best_distance $gap
     }
   }
-  if {$best eq ""} {
-    set best $root
+  return $best
+}
+
+# A point one micron outside the macro edge nearest to the pin.
+proc beside_pin {iterm inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin [$iterm getBBox]
+  set box [$inst getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set gaps [dict create \
+    east [expr {[$box xMax] - $x}] west [expr {$x - [$box xMin]}] \
+    north [expr {[$box yMax] - $y}] south [expr {$y - [$box yMin]}]]
+  set side [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+  switch $side {
+    east  { set x [expr {[$box xMax] + $dbu}] }
+    west  { set x [expr {[$box xMin] - 2 * $dbu}] }
+    north { set y [expr {[$box yMax] + $dbu}] }
+    south { set y [expr {[$box yMin] - 2 * $dbu}] }
   }
-  [$inst findITerm $pin] connect $best
-  puts "cts: [$inst getName]/$pin clocked from [$best getName]"
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+set macro_insts [dict create]
+foreach triple $macro_clocks {
+  lassign $triple inst pin root
+  dict lappend macro_insts $inst [list $pin $root]
+}
+set macro_buffer_count 0
+dict for {inst pins} $macro_insts {
+  set roots [lsort -unique [lmap p $pins {lindex $p 1}]]
+  if {[llength $roots] != 1} {
+    error "cts: the clock pins of [$inst getName] come from [llength $roots] nets"
+  }
+  set root [lindex $roots 0]
+  set first [$inst findITerm [lindex $pins 0 0]]
+  set leaf_buffer [nearest_leaf $first $root]
+  if {$leaf_buffer eq ""} {
+    error "cts: no register leaf of [$root getName] for [$inst getName]"
+  }
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set iterms {}
+  foreach p $pins {
+    set iterm [$inst findITerm [lindex $p 0]]
+    $iterm connect $feed
+    lappend iterms $iterm
+  }
+  # the new pins in STA's terms, found among the feed net's pins
+  set feed_net [get_nets -of_objects [get_pins [$leaf_buffer getName]/A]]
+  set load_pins {}
+  foreach sta_pin [get_pins -of_objects $feed_net] {
+    if {[sta::sta_to_db_pin $sta_pin] in $iterms} { lappend load_pins $sta_pin }
+  }
+  if {[llength $load_pins] != [llength $iterms]} {
+    error "cts: found [llength $load_pins] of the [llength $iterms] clock pins of [$inst getName] on [$feed getName]"
+  }
+  set name clkmacro_$macro_buffer_count
+  insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -net $feed_net \
+    -load_pins $load_pins -location [beside_pin $first $inst] \
+    -buffer_name $name -net_name ${name}_net
+  incr macro_buffer_count
+  puts "cts: [$inst getName] [lmap p $pins {lindex $p 0}] clocked by $name from [$feed getName], above [$leaf_buffer getName]"
 }
 
 # Port delays now count from the built tree, so the SDC is read again.

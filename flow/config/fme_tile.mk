@@ -26,6 +26,8 @@ CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 CTS_ARGS :=
 CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 CTS_DELAY_STEP := 18
+# a clock buffer of its own beside each macro's clock pins (flow/cts.tcl)
+MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
 SETUP_MARGIN := 20
 # Hold inside a block reads a few ps worse in flat timing than alone.
 HOLD_MARGIN := 10

@@ -30,6 +30,8 @@ CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 CTS_ARGS :=
 CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 CTS_DELAY_STEP := 18
+# a clock buffer of its own beside each macro's clock pins (flow/cts.tcl)
+MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
 # Own trunk down the spine (flow/trunk.tcl): repeaters every TRUNK_STEP um
 # from the clock port, and a tap buffer beside each tile's clk pin.
 TRUNK_TAP_BUFFER := BUFx8_ASAP7_75t_L
