@@ -13,10 +13,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The SRAMs bring their supply on M4 rails across their width, which the
-# core's M5 straps cross. The core grid keeps 4 um from them: with 2 um, the
-# first M5 strap's stacked vias put an M4 pad on every rail just beside the
-# query SRAM's pin edge, and the detailed router found no way out for some
-# of its pins (DRT-0255).
+# core's M5 straps cross. The core grid's vias keep 4 um from their pin edge:
+# with 2 um, the first M5 strap's stacked vias put an M4 pad on every rail
+# just beside the query SRAM's pin edge, and the detailed router found no way
+# out for some of its pins (DRT-0255). The other edges have no pins, and
+# there the vias come within 1 um: with 4 um all round, the rows along the
+# bank row's south edge had no via to a strap and drew their current along
+# their rails, which put the tile's worst ground drop (1.2%) there. The halo
+# is read in the macro's own frame (left, bottom, right, top), and the kit
+# SRAMs have their pins on the left: placed MY, a first value of 4 kept the
+# vias off the east (pin) edge, and a third value of 4 did not.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} -halo {4.0 4.0 4.0 4.0}
+  -cells {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} -halo {4.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
