@@ -158,20 +158,29 @@ module fme_row_station
     .read_select(east_select)
   );
 
-  fme_fifo #(
-    .WIDTH(68),
-    .DEPTH(2)
-  ) u_below_buffer (
-    .clk(clk),
-    .rst_n(rst_n),
-    .test_mode(test_mode),
-    .push(below_valid),
-    .push_data({below_tile, below_last, below_data}),
-    .pop(pop[2]),
-    .count(count[2]),
-    .entries(below_entries),
-    .read_select(below_select)
-  );
+  // The last station has no station below it: its link inputs are tied
+  // off, so a buffer there would never be written, and its registers (data
+  // tied low, clock gates never enabled) would start no timing path.
+  if (ROW < TILES / 2 - 1) begin : g_below
+    fme_fifo #(
+      .WIDTH(68),
+      .DEPTH(2)
+    ) u_below_buffer (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_mode(test_mode),
+      .push(below_valid),
+      .push_data({below_tile, below_last, below_data}),
+      .pop(pop[2]),
+      .count(count[2]),
+      .entries(below_entries),
+      .read_select(below_select)
+    );
+  end else begin : g_no_below
+    assign count[2] = 2'd0;
+    assign below_entries = '0;
+    assign below_select = 2'b00;
+  end
 
   // packet selection, round robin after the source served last
   logic [2:0] packet_ready;
