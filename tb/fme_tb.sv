@@ -811,6 +811,18 @@ module fme_tb;
   endtask
 
   // command sequencer
+  // The core's resets are synchronous: until a first core reset has passed
+  // the synchronizer and the row stations' reset register, the tiles'
+  // registers and reset inputs hold their power-up values (random in the
+  // gate-level runs), and a tile's protocol assertions would judge that
+  // state. They are on from the end of the first core reset, which holds
+  // rst_n low for CORE_RESET_MIN edges or more.
+  initial begin
+    $assertoff;
+    wait (core_reset_done);
+    $asserton;
+  end
+
   initial begin
     int pc;
     int op;
