@@ -106,3 +106,22 @@ once the run reaches clock tree synthesis and routing.
 The records: ``sizing.rst``, ``first_placement.rst``,
 ``second_placement.rst``, ``first_full_pass.rst`` and
 ``second_full_pass.rst``.
+
+   * - third full pass (``runs/third_full_pass.rst``)
+     - fme_tile
+     - sign-off run (ir and clocks pass; hold open)
+     - +218.6 (sign-off)
+     - 0
+     - -9.8 at FF (sign-off, 13 input-port endpoints)
+     - 0
+     - 0 (sign-off drc passes)
+     - 10,543 cells and macros (56%)
+   * - third full pass (``runs/third_full_pass.rst``)
+     - fme_top
+     - sign-off run (DRC, LVS, routing pass)
+     - -0.7 (sign-off)
+     - -0.7
+     - -55.1 at FF (sign-off)
+     - 0
+     - 0 (sign-off drc passes)
+     - 161,626 with tiles (72%)
