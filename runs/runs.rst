@@ -102,11 +102,6 @@ once the run reaches clock tree synthesis and routing.
      - 0
      - 9,990 router violations after its first pass
      - 161,626 with tiles (72%), 7,795 hold buffers
-
-The records: ``sizing.rst``, ``first_placement.rst``,
-``second_placement.rst``, ``first_full_pass.rst`` and
-``second_full_pass.rst``.
-
    * - third full pass (``runs/third_full_pass.rst``)
      - fme_tile
      - sign-off run (ir and clocks pass; hold open)
@@ -125,3 +120,9 @@ The records: ``sizing.rst``, ``first_placement.rst``,
      - 0
      - 0 (sign-off drc passes)
      - 161,626 with tiles (72%)
+
+
+The records: ``sizing.rst``, ``first_placement.rst``, ``third_full_pass.rst``,
+``second_placement.rst``, ``first_full_pass.rst`` and
+``second_full_pass.rst``.
+
