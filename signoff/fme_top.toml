@@ -56,12 +56,38 @@ output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
+# The APB registers are word addressed, so the byte offset's two bits are
+# never decoded, and the only writable register bit is CTRL bit 0.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "word-addressed registers ignore the byte offset (apb_paddr[1:0]); only CTRL bit 0 is writable, so apb_pwdata[31:1] is not read"
+
 # asynchronous inputs and clock crossings
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "preset_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at their pins and enter two-flop synchronizers"
+
+# configuration transfer and status snapshot between pclk and clk: toggle
+# handshakes, each toggle through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_req", "u_apb.snap_ack", "u_north.u_core_regs.cfg_ack", "u_north.u_core_regs.cfg_valid", "u_north.u_core_regs.snap_req"]
+reason = "toggle request and acknowledge of the configuration transfer and the status snapshot, and the configured flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_abort_en_held"]
+to = ["u_north.u_core_regs.cfg_abort_en"]
+reason = "held in pclk from the CTRL write until the acknowledge returns; the core register loads it only when the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_north.u_core_regs.snap_status", "u_north.u_core_regs.snap_results", "u_north.u_core_regs.snap_query_errors", "u_north.u_core_regs.snap_load_errors"]
+to = ["u_apb.status_copy", "u_apb.results_copy", "u_apb.query_errors_copy", "u_apb.load_errors_copy"]
+reason = "status snapshot held in clk while the request is open; the APB copies load only when the synchronized snapshot request toggles"
 
 # scan inserted after synthesis
 [[inserted]]
