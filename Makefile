@@ -86,8 +86,8 @@ $$($(1)_BUILD)/6_cts.odb: $$($(1)_BUILD)/stamps/cts
 	$$(call run,6_2_scan_stitch,$$(OPENROAD_PYTHON) flow/scan.py --stitch --input $$($(1)_BUILD)/6_1_tree.odb --output $$($(1)_BUILD)/6_2_scan.odb)
 	$$(call run,6_3_cts_repair,env CORNERS="slow fast" $$(OPENROAD) flow/cts_repair.tcl)
 
-$$($(1)_BUILD)/stamps/grt: $$($(1)_BUILD)/6_cts.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) $$($(1)_BLOCK_FAST_LIBS) flow/grt.tcl $$(if $$($(1)_BLOCKS),flow/grt_trunk.tcl flow/trunk.tcl $$($(1)_BLOCK_LATENCY)) FORCE
-	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_ROUTING_ADJUSTMENT) $$($(1)_ROUTE_TOP_LAYER) $$($(1)_ALLOW_CONGESTION) $$($(1)_SETUP_MARGIN) $$($(1)_HOLD_MARGIN) $$($(1)_HOLD_BUFFER_PERCENT) $$($(1)_MAX_ROUTING_LAYER) $$($(1)_GRT_HOLD_REPAIR) $$($(1)_CLOCK_BOTTOM_LAYER))
+$$($(1)_BUILD)/stamps/grt: $$($(1)_BUILD)/6_cts.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) $$($(1)_BLOCK_FAST_LIBS) flow/grt.tcl $$(if $$($(1)_BLOCKS),flow/grt_trunk.tcl flow/trunk.tcl flow/grt_hold.tcl $$($(1)_BLOCK_LATENCY)) FORCE
+	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_ROUTING_ADJUSTMENT) $$($(1)_ROUTE_TOP_LAYER) $$($(1)_ALLOW_CONGESTION) $$($(1)_SETUP_MARGIN) $$($(1)_HOLD_MARGIN) $$($(1)_HOLD_BUFFER_PERCENT) $$($(1)_MAX_ROUTING_LAYER) $$($(1)_GRT_HOLD_REPAIR) $$($(1)_CLOCK_BOTTOM_LAYER)$$(if $$($(1)_BLOCKS), $$($(1)_GRT_HOLD_MARGIN) $$($(1)_GRT_HOLD_ROUNDS) $$($(1)_HOLD_DELAY_CELLS)))
 $$($(1)_BUILD)/7_grt.odb: $$($(1)_BUILD)/stamps/grt
 	$$(if $$($(1)_BLOCKS),$$(call run,7_1_trunk,env CORNERS="slow fast" $$(OPENROAD) flow/grt_trunk.tcl))
 	$$(call run,7_grt,env CORNERS="slow fast" GRT_INPUT=$$(if $$($(1)_BLOCKS),6_4_trunk,6_cts) $$(OPENROAD) flow/grt.tcl)
@@ -139,7 +139,7 @@ endef
 
 # level settings, each copied under the level's prefix
 SETTINGS := VT_ORDER SYNTH_HIERARCHY IMAGE_RESOLUTION BLOCKS BLOCK_LIBS BLOCK_LEFS MACROS CORE_UTILIZATION ASPECT_RATIO PIN_LAYER SUPPLY_PIN_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SPINE_WIDTH TILE_CHANNEL NORTH_BAND \
-  CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS CTS_DELAY_BUFFER CTS_DELAY_STEP SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ALLOW_CONGESTION DETAILED_ROUTE_ITERATIONS BANK_BUFFER ROUTE_TOP_LAYER HOLD_BUFFER_PERCENT TRUNK_TAP_BUFFER TRUNK_STEP GRT_HOLD_REPAIR ECO_HOLD_MARGIN CLOCK_BOTTOM_LAYER MACRO_CLOCK_BUFFER
+  CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS CTS_DELAY_BUFFER CTS_DELAY_STEP SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ALLOW_CONGESTION DETAILED_ROUTE_ITERATIONS BANK_BUFFER ROUTE_TOP_LAYER HOLD_BUFFER_PERCENT TRUNK_TAP_BUFFER TRUNK_STEP GRT_HOLD_REPAIR ECO_HOLD_MARGIN CLOCK_BOTTOM_LAYER MACRO_CLOCK_BUFFER GRT_HOLD_MARGIN GRT_HOLD_ROUNDS HOLD_DELAY_CELLS
 $(foreach name,$(SETTINGS),$(eval $(name) :=))
 include flow/config/fme_tile.mk
 $(foreach name,$(SETTINGS),$(eval fme_tile_$(name) := $($(name))))

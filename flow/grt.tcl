@@ -28,7 +28,12 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_bu
 # the top (3,042 endpoints) it had not ended after 36 minutes outside an
 # incremental route, nor after 12 inside one. A level can leave hold to the clock-tree
 # stage's margin and the ECO stage (GRT_HOLD_REPAIR = 0).
-if {$::env(GRT_HOLD_REPAIR)} {
+# A level can instead repair in batches (GRT_HOLD_REPAIR = batch): delay
+# buffers for every failing endpoint at once, then one incremental global
+# route a round (flow/grt_hold.tcl).
+if {$::env(GRT_HOLD_REPAIR) eq "batch"} {
+  source flow/grt_hold.tcl
+} elseif {$::env(GRT_HOLD_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 }

@@ -23,7 +23,11 @@ check_constraints
 # ABC's fanout buffers go; repair_design buffers again after placement.
 remove_buffers
 
-# Every port that switches gets its own buffer, placed at the pin.
+# Every port gets its own buffer, placed at the pin. buffer_ports passes over
+# inputs under case analysis: the flow's SDC holds test_mode, and the shift
+# mode's holds the resets, so the case analysis is taken off first (the third
+# full pass left preset_n and test_mode without a port buffer).
+unset_case_analysis [get_ports -quiet {test_mode rst_n preset_n}]
 buffer_ports -inputs -outputs
 
 write_db $build/2_1_link.odb

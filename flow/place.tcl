@@ -58,7 +58,12 @@ if {$design eq "fme_tile"} {
   puts "place: $mouth_count bank pins buffered at their channel mouths"
 }
 
+# repair_design passes over a net under case analysis, and the flow's SDC
+# holds test_mode: in the third full pass its net reached the clock gates' SE
+# pins with a 21 ns slew. It is repaired with the case analysis off.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIEHI*/H] 0]
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIELO*/L] 0]
 

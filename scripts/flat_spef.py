@@ -220,9 +220,17 @@ def stitch(top, blocks, out):
     divider = top.divider
     delimiter = top.delimiter
     for block in blocks.values():
-        for key in ("*DIVIDER", "*DELIMITER", "*BUS_DELIMITER"):
+        for key in ("*DELIMITER", "*BUS_DELIMITER"):
             if block.spef.header[key] != top.header[key]:
                 raise SpefError(f"{block.spef.path}: {key} differs from the top's")
+        # A flat block's names hold no divider, so the top's can stand in.
+        if block.spef.header["*DIVIDER"] != top.header["*DIVIDER"]:
+            own = block.spef.divider
+            for net in block.spef.nets:
+                for name in [net.name] + [node for _, node, _, _ in net.conn]:
+                    if own in name.replace("\\" + own, ""):
+                        raise SpefError(f"{block.spef.path}: *DIVIDER differs from the top's, "
+                                        f"and {name} is hierarchical")
     copies = {instance: Copy(instance, block) for instance, block in blocks.items()}
 
     # Each block side of a boundary net joins the top's net at a new subnode,

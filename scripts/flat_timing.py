@@ -10,6 +10,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CORNERS = ["slow", "fast"]
+# sign-off names its extracted parasitics by process corner
+SPEF_NAMES = {"slow": "SS", "fast": "FF"}
 MODES = ["func", "shift"]
 CLASSES = ["all", "inside", "crossing", "top"]
 
@@ -82,7 +84,7 @@ def main():
     if "FLOW_HOME" not in os.environ:
         problems.append("FLOW_HOME is not set")
     inputs = [top / "layout/final.v", block / "layout/final.v"]
-    inputs += [level / f"parasitics/{corner}.spef" for level in (top, block) for corner in CORNERS]
+    inputs += [level / f"parasitics/{SPEF_NAMES[corner]}.spef" for level in (top, block) for corner in CORNERS]
     problems += [f"{path} is missing" for path in inputs if not (ROOT / path).is_file()]
     if not instances:
         problems.append("no tile instance named")
@@ -99,10 +101,10 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=min(sessions, len(CORNERS))) as pool:
         stitched = {}
         for corner in CORNERS:
-            command = [sys.executable, "scripts/flat_spef.py", "--top", str(top / f"parasitics/{corner}.spef"),
+            command = [sys.executable, "scripts/flat_spef.py", "--top", str(top / f"parasitics/{SPEF_NAMES[corner]}.spef"),
                        "--out", str(out / f"{corner}.spef")]
             for instance in instances:
-                command += ["--block", f"{instance}={block / f'parasitics/{corner}.spef'}"]
+                command += ["--block", f"{instance}={block / f'parasitics/{SPEF_NAMES[corner]}.spef'}"]
             stitched[corner] = pool.submit(run, command, out / f"spef_{corner}.log")
         for corner, result in stitched.items():
             if result.result():

@@ -41,11 +41,18 @@ SETUP_MARGIN := 20
 HOLD_MARGIN := 10
 # hold margin of the post-route threshold-flavour swaps (flow/eco.tcl)
 ECO_HOLD_MARGIN := 10
-# Hold is repaired after the clock tree only: at global route each buffer
-# costs a global reroute, and 3,042 endpoints had not been repaired after 36
-# minutes. A 50 ps margin at the clock tree instead took 19,960 buffers, left
+# repair_timing -hold at global route costs a global reroute for each
+# buffer, and 3,042 endpoints had not been repaired after 36 minutes. A 50 ps margin at the clock tree instead took 19,960 buffers, left
 # -97 ps and cost 169 ps of setup, so the margin stays at 10 ps.
-GRT_HOLD_REPAIR := 0
+GRT_HOLD_REPAIR := batch
+# Batch hold repair at global route (flow/grt_hold.tcl): in the third full
+# pass, hold after extraction was about 20 ps worse than at global route, and
+# swaps alone left -46.5 ps at SS, so global route repairs to 25 ps.
+GRT_HOLD_MARGIN := 25
+GRT_HOLD_ROUNDS := 4
+# delay cells as NAME:FAST:SLOW, delays in ps read from the kit's Liberty
+# rise tables (RVT, FF and SS) at 10 ps input slew and about 1.5 fF
+HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_R:16:31 HB2xp67_ASAP7_75t_R:24:46 HB3xp67_ASAP7_75t_R:32:62 HB4xp67_ASAP7_75t_R:41:80
 # Global-route parasitics moved the worst hold from +10 to -56 ps (a scan
 # link's SI pin). Clock wires are held to M4 and above, to bring them nearer
 # the M5 wires that the clock-tree stage estimates.
