@@ -175,6 +175,7 @@ module fme_tb;
   bit q_stopped = 1'b0;
   int q_cut [QUERIES];
   int q_gate [QUERIES];
+  longint q_tlast_cycle [QUERIES];
   byte query_state [QUERIES];
   int query_epoch [QUERIES];
   int live = 0;
@@ -196,6 +197,8 @@ module fme_tb;
   bit res_waiting = 1'b0;
   logic [64:0] res_held = '0;
   longint last_result_cycle = 0;
+  int latency_checks = 0;
+  int tightest_slack = 0;
 
   // counts since the last core reset
   int results_seen = 0;
@@ -286,6 +289,11 @@ module fme_tb;
 
   function automatic bit exp_no_result(int k);
     return expected[k][385];
+  endfunction
+
+  // cycles allowed from the query's tlast to its last result beat, 0 for none
+  function automatic int exp_within(int k);
+    return int'(expected[k][431:400]);
   endfunction
 
   // files
@@ -425,6 +433,7 @@ module fme_tb;
       if (q_beat == 0) query_header(q_packet);
       q_beat++;
       if (query_beat[q_pos][128]) begin
+        q_tlast_cycle[q_packet] = cycle;
         q_packet++;
         q_beat = 0;
         q_finished++;
@@ -520,6 +529,7 @@ module fme_tb;
           care = exp_care(k);
           if (((res_tdata ^ want) & care) != 0)
             fail($sformatf("query %0d tag %04h beat 1: expected %016h, seen %016h", k, exp_tag(k), want, res_tdata));
+          if (exp_within(k) > 0) check_latency(k);
           query_state[k] = DONE;
           live--;
           if (exp_error(k)) error_results++;
@@ -533,6 +543,16 @@ module fme_tb;
 
     drive_random = xorshift(drive_random);
     res_tready <= (drive_random % 100) >= result_low;
+  endtask
+
+  task automatic check_latency(int k);
+    int latency;
+    latency = int'(cycle - q_tlast_cycle[k]);
+    if (latency > exp_within(k))
+      fail($sformatf("query %0d tag %04h: result %0d cycles after its tlast, allowed %0d",
+                     k, exp_tag(k), latency, exp_within(k)));
+    if (latency_checks == 0 || exp_within(k) - latency < tightest_slack) tightest_slack = exp_within(k) - latency;
+    latency_checks++;
   endtask
 
   task automatic drive_junk(bit more);
@@ -926,6 +946,8 @@ module fme_tb;
       fail($sformatf("commands ended with %0d of %0d queries and %0d of %0d loads sent",
                      q_finished, query_packets, l_done, load_packets));
     if (thru_latency >= 0) $display("FIGURE thru_latency_cycles %0d", thru_latency);
+    if (latency_checks > 0)
+      $display("result latency: %0d queries checked, least slack %0d cycles", latency_checks, tightest_slack);
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", failures);

@@ -73,9 +73,9 @@ class Case:
             q["hi"] = self.permitted
         self.open = []
 
-    def query(self, beats, after_load=False, partial=None, care=None):
+    def query(self, beats, after_load=False, partial=None, care=None, within=0):
         k = len(self.queries)
-        record = {"beats": beats, "partial": partial, "care": care,
+        record = {"beats": beats, "partial": partial, "care": care, "within": within,
                   "lo": self.permitted if after_load else self.done, "hi": None}
         self.queries.append(record)
         self.open.append(record)
@@ -249,7 +249,7 @@ class Case:
             v1 = results[-1].beats()
             header = (split << 48) | (hi << 32) | (lo << 16) | tag
             word = header | (v0[0] << 64) | (v0[1] << 128) | (v1[0] << 192) | (v1[1] << 256)
-            word |= (care << 320) | (flags << 384)
+            word |= (care << 320) | (flags << 384) | (record["within"] << 400)
             expected.append(word)
 
         query_beats = [b for record in self.queries for b in record["beats"]]
@@ -1209,6 +1209,53 @@ def workload():
     case.write_commands()
 
 
+# A tile whose request waits for a bank is granted before any other tile is
+# granted twice, because each bank's arbiter is round robin. With every tile
+# reading one bank, a waiting tile therefore gets one grant in every 8 cycles
+# or better, and a query of n candidates has its 16n words granted within 128n
+# cycles of its first request. The rest of the bound is the packet's beats
+# reaching the tile at one beat every 2 cycles after its tlast, and a fixed
+# allowance for the dispatch, the 9-cycle read, the lane pipeline and the
+# result path (about 50 cycles, doubled). No load runs meanwhile, so no bank
+# raises xt_hold.
+SHARE_FIXED = 100
+
+
+def share_bound(count):
+    return 8 * 16 * count + 2 * (17 + (count + 7) // 8) + SHARE_FIXED
+
+
+def contention():
+    case = Case("contention", 91)
+    rng = case.rng
+    start(case)
+    slots = Slots()
+    query = gauss(rng)
+    banks = []
+    items = []
+    for bank in range(8):
+        banks.append([slots.take(bank) for _ in range(4)])
+        items += [(index, offset(rng, query, (0.3,) * 4)) for index in banks[-1]]
+    case.load_many(items)
+
+    # every candidate reads all its words
+    case.apb_write(REG_CTRL, 0)
+    case.apb_read(REG_CTRL, 0)
+
+    # Eight queries at a time, all reading one bank, go to tiles 0 to 7 in
+    # turn, because dispatch picks the next idle tile. One of them is short,
+    # so its bound is tight while the other seven keep the bank busy.
+    for short_tile in ("own", "mirror"):
+        for bank in range(8):
+            short = bank if short_tile == "own" else 7 - bank
+            for tile in range(8):
+                count = 2 if tile == short else 12
+                case.ask(query, [rng.choice(banks[bank]) for _ in range(count)], within=share_bound(count))
+            case.wait_results()
+    case.check_counters()
+    case.write()
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     directed()
@@ -1221,6 +1268,7 @@ def main():
     config()
     thru()
     workload()
+    contention()
 
 
 if __name__ == "__main__":
