@@ -143,6 +143,14 @@ read_sdc $::env(FLAT_SDC)
 relaxed_sdc_names
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
+# scan shift every gated register would go unclocked. test_mode is left free
+# here; its only other loads are the reset synchronizers' bypass muxes, whose
+# raw resets the shift SDC holds inactive.
+if {$::env(FLAT_MODE) eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
+
 sta::redirect_string_begin
 check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
 set found [string trim [sta::redirect_string_end]]
@@ -161,6 +169,8 @@ set open {}
 foreach line [lrange [split [string trim $found] "\n"] 1 end] {
   set name [string trim $line]
   if {$name eq ""} continue
+  # scan_en deselects every data input in shift; func times them
+  if {$::env(FLAT_MODE) eq "shift" && [string match */D $name]} continue
   set pins [get_pins -quiet $name]
   if {![llength $pins]} {
     set pins [get_ports -quiet $name]
