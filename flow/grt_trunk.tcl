@@ -13,7 +13,22 @@ global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
 
 source flow/trunk.tcl
+
+# rebalance_block_trunk estimates again after each round of edits, and with
+# global-route parasitics the nets that the edits made had no route: the
+# estimate crashed (signal 11 in layerRC) in the fourth full pass. Here each
+# such estimate first ends an incremental route that the round's edits join.
+rename estimate_parasitics estimate_parasitics_unrouted
+proc estimate_parasitics {args} {
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics_unrouted {*}$args
+  global_route -start_incremental
+}
+global_route -start_incremental
 rebalance_block_trunk -global_routing
+global_route -end_incremental -allow_congestion
+rename estimate_parasitics ""
+rename estimate_parasitics_unrouted estimate_parasitics
 detailed_placement
 check_placement -verbose
 global_connect
