@@ -97,12 +97,11 @@ $$($(1)_BUILD)/stamps/route: $$($(1)_BUILD)/7_grt.odb $$(LOAD_FILES) $$($(1)_SDC
 $$($(1)_BUILD)/8_route.odb: $$($(1)_BUILD)/stamps/route
 	$$(call run,8_route,$$(OPENROAD) flow/route.tcl)
 
-$$($(1)_BUILD)/stamps/eco: $$($(1)_BUILD)/8_route.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) $$($(1)_BLOCK_FAST_LIBS) flow/route_fix.tcl flow/eco.tcl flow/extract.tcl FORCE
-	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_ECO_HOLD_MARGIN) $$($(1)_ROUTE_TOP_LAYER) $$($(1)_DETAILED_ROUTE_ITERATIONS))
+$$($(1)_BUILD)/stamps/eco: $$($(1)_BUILD)/8_route.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) $$($(1)_BLOCK_FAST_LIBS) flow/eco.tcl flow/extract.tcl FORCE
+	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_ECO_HOLD_MARGIN))
 $$($(1)_BUILD)/8_eco.odb: $$($(1)_BUILD)/stamps/eco
-	$$(call run,8_0_route_fix,$$(OPENROAD) flow/route_fix.tcl)
-	$$(call run,8_1_extract,env ROUTED=8_fix $$(OPENROAD) flow/extract.tcl)
-	$$(call run,8_eco,env ROUTED=8_fix CORNERS="slow fast" $$(OPENROAD) flow/eco.tcl)
+	$$(call run,8_1_extract,$$(OPENROAD) flow/extract.tcl)
+	$$(call run,8_eco,env CORNERS="slow fast" $$(OPENROAD) flow/eco.tcl)
 
 $$($(1)_BUILD)/stamps/final: $$($(1)_BUILD)/8_eco.odb $$(LOAD_FILES) $$($(1)_SDC) flow/final.tcl flow/gds.sh flow/image.tcl $$($(1)_BLOCK_GDS) FORCE
 	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_MAX_ROUTING_LAYER) $$($(1)_IMAGE_RESOLUTION) $$($(1)_BANK_BUFFER))

@@ -11,7 +11,7 @@
 # incrementally; the detailed router then reported over 500,000 violations
 # at 40% of its first pass on the tile, so this stage adds no cells.
 source flow/load.tcl
-load_database $build/$::env(ROUTED).odb 1
+load_database $build/8_route.odb 1
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -89,7 +89,7 @@ proc swap_round {min_max margin step} {
 }
 
 set reports $build/reports
-read_both_corners $build/$::env(ROUTED).spef
+read_both_corners $build/8_route.spef
 report_corners "before"
 
 # Drivers of nets over the slew or capacitance limit go to a faster flavour,
