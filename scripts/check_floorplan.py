@@ -291,7 +291,7 @@ def clock_port(flop):
 
 def next_scan_input(net):
     """The SI pin that a chain net reaches, through buffers and inverters
-    (hold buffers on the links)."""
+    (hold buffers and delay cells on the links)."""
     frontier = [net]
     for _ in range(16):
         following = []
@@ -303,7 +303,7 @@ def next_scan_input(net):
                     continue
                 if iterm.getMTerm().getName() == "SI":
                     return iterm
-                if iterm.getInst().getMaster().getName().startswith(("BUF", "INV")):
+                if iterm.getInst().getMaster().getName().startswith(("BUF", "INV", "HB")):
                     following.extend(out.getNet() for out in iterm.getInst().getITerms()
                                      if out.isOutputSignal())
         if not following:
@@ -332,7 +332,7 @@ def check_scan(block):
             source = driver.getInst()
             if source.getId() == inst.getId():
                 return True
-            if not source.getMaster().getName().startswith(("BUF", "INV")):
+            if not source.getMaster().getName().startswith(("BUF", "INV", "HB")):
                 return False
             net = source.findITerm("A").getNet()
         return False
