@@ -121,8 +121,27 @@ once the run reaches clock tree synthesis and routing.
      - 0 (sign-off drc passes)
      - 161,626 with tiles (72%)
 
+   * - fourth full pass (``runs/fourth_full_pass.rst``)
+     - fme_tile
+     - sign-off run (slack passes; routing, lvs and clocks open)
+     - +176.7 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 4 router violations left (two shorts)
+     - 19,345 die (``runs/signoff.csv``)
+   * - fourth full pass (``runs/fourth_full_pass.rst``)
+     - fme_top
+     - sign-off run (setup, DRC, LVS, crossings pass)
+     - met (sign-off)
+     - 0
+     - -37.2 at FF (sign-off)
+     - 0
+     - 0 (sign-off drc passes)
+     - 162,068 with tiles (72%), 9,651 delay cells at global route
 
 The records: ``sizing.rst``, ``first_placement.rst``, ``third_full_pass.rst``,
+``fourth_full_pass.rst``,
 ``second_placement.rst``, ``first_full_pass.rst`` and
 ``second_full_pass.rst``.
 

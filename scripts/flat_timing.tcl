@@ -147,8 +147,10 @@ set_propagated_clock [all_clocks]
 # scan shift every gated register would go unclocked. test_mode is left free
 # here; its only other loads are the reset synchronizers' bypass muxes, whose
 # raw resets the shift SDC holds inactive.
+# test_mode is static at 1 in shift, so paths from it are false.
 if {$::env(FLAT_MODE) eq "shift"} {
   unset_case_analysis [get_ports test_mode]
+  set_false_path -from [get_ports test_mode]
 }
 
 sta::redirect_string_begin
@@ -169,8 +171,9 @@ set open {}
 foreach line [lrange [split [string trim $found] "\n"] 1 end] {
   set name [string trim $line]
   if {$name eq ""} continue
-  # scan_en deselects every data input in shift; func times them
-  if {$::env(FLAT_MODE) eq "shift" && [string match */D $name]} continue
+  # In shift, scan_en deselects every data input and the test controls are
+  # static at the SE pins; func times them.
+  if {$::env(FLAT_MODE) eq "shift" && ([string match */D $name] || [string match */SE $name])} continue
   set pins [get_pins -quiet $name]
   if {![llength $pins]} {
     set pins [get_ports -quiet $name]
