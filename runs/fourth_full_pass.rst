@@ -96,3 +96,64 @@ floorplan check on the final top first counted only 9 of 7,548 scan flops
 in chains, because it followed scan links through buffers and inverters
 only, and global route now puts delay cells (HB*) on them. It now follows
 those too and counts 74 chains and 7,548 flops.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/fme_top.toml --record`` passed 22 checks, among them
+DRC, LVS, routing, equivalence, RTL, crossings, structure, gate-level
+simulation, mutants (26 of 30) and power (361.4 mW). Its one failure was
+the constrained check's pending row, which the RTL change of the third pass
+had closed, and the row has been removed. Against the third pass:
+
+==================  ==========================  ==========================
+item                third pass                  fourth pass
+==================  ==========================  ==========================
+setup (SS)          -0.7 ps                     met (+13.3 ps)
+hold SS / TT / FF   -46.5 / -51.2 / -55.1 ps    -28.2 / -31.1 / -37.2 ps
+hold endpoints FF   443                         141
+IR drop VDD / VSS   4.61% / 5.11%               1.43% / 2.12%
+slew pins (SS)      146 (test_mode, 21 ns)      17 (357.5 ps worst)
+port skew (SS)      104.2 ps                    88.6 ps
+clock slew (TT)     105.3 ps, 38 pins           237.9 ps, 111 pins
+==================  ==========================  ==========================
+
+The clock slew got worse: the row stations' below-buffer registers now sit
+on leaves that reach 237.9 ps at TT. This pass did not look into it.
+
+Own checks on the final layouts: bank latency passes (9 cycles for all 64
+tile-bank pairs), the four-state check passes, the floorplan checks pass at
+both levels, the through-bus check passes (3 flops on every bit, 3 cycles in
+the bench), and the scan shift passes at both levels. ``make
+check-targets`` gives an SLVT share of 10.3% in the tile and 8.6% over the
+whole design, and fails the IR-drop split: the top's share is 2.119% against
+2.0%, and the two levels add up to 3.018% against 3.0%.
+
+Flat timing (``make flat-timing``) ran to its end in both modes at both
+corners for the first time. It needed two fixes. Sign-off names its
+parasitics by process corner (``SS.spef``, ``FF.spef``), and the top's SPEF
+uses ``|`` as its divider where the flat tile's uses ``/``. The stitcher now
+accepts another divider only when the block's names hold none, and it was
+seen to fail on a block SPEF with a hierarchical name. In shift mode,
+OpenSTA passes no clock through an ICG whose SE is held at 1, so the flat
+run leaves test_mode free with its paths false, and skips the data and SE
+pins that shift holds. It reads hold -28.2 ps (SS) and -37.2 ps (FF), as
+sign-off does, and setup -13.5 ps on one max-delay path from rst_n at SS.
+It also finds 80 port-budget misses, mostly input hold on the write and
+crossbar-target buses (up to 50.3 ps) and the scan ports against their
+0.1 ns func budgets, which func never uses. The boundary skew is 58 to
+164 ps against 30 ps at every tile.
+
+Weaknesses
+----------
+
+- The contention test catches the stuck priority bit of bank 5's arbiter.
+  It covers 16 of the 56 tile-and-bank pairs where such a bit could starve
+  a tile.
+- One surviving mutant (a clock gate's test enable inverted at bank 5's
+  data register) makes that register load every cycle, which only costs
+  power, and no port-level test can see it.
+- With two lanes a tile, the crossbar offers the two lanes in turn while
+  both wait. A tile granted every eighth cycle under full contention could
+  then always be granted for the same lane. This was found by reasoning and
+  has not been built or tested, since ``LANES`` is 1.
