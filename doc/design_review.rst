@@ -5,7 +5,8 @@ The plan was reviewed twice before design work, each time against the
 requirements alone, by working concrete cases through it. The table keeps
 each fault that was shown, with its failing case, the fix now in the design
 plan and the interface specification, and the test or run that covers it.
-R1 to R17 come from the first review and S1 to S6 from the second.
+R1 to R17 come from the first review and S1 to S6 from the second. F1 was
+found after RTL freeze, from a coverage exclusion and a surviving mutant.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +189,15 @@ R1 to R17 come from the first review and S1 to S6 from the second.
        core always takes the defaults.
      - bench ``test=reset_apb`` (one, two and three ``CTRL`` writes before the
        APB reset)
+   * - F1
+     - A store write waited for a crossbar read of its SRAM, and after 8
+       cycles the tile raised ``xt_hold`` to stop the arbiter for a cycle.
+       No input reaches it, since a load is accepted only when no query is
+       in flight, so the counter and the hold path were cells that never
+       act.
+     - minor
+     - The wait counter, ``store_blocked`` and the ``xt_hold`` port and
+       arbiter input are removed. Stores are written in the cycle they
+       arrive.
+     - an assertion in the bank that a store and a read never meet, in every
+       bench run (``signoff run --only bench`` at both levels)

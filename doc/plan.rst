@@ -82,11 +82,6 @@ edge that faces the spine.
      - 128
      - bank read data, two cycles after the request at the tile's input
        flop (edges 3 to 5 of the crossbar table)
-   * - ``xt_hold``
-     - out
-     - 1
-     - a store write has waited 8 cycles; the arbiter grants nothing to this
-       bank for one cycle
    * - ``wr_valid``, ``wr_kind``, ``wr_addr``, ``wr_data``
      - in
      - 1, 2, 10, 128
@@ -326,9 +321,10 @@ a fixed length, so each lane's responses return in its request order.
      - lane data register
 
 Every bank, the own tile's included, takes the same path, so an uncontended
-read returns in 9 cycles for all eight banks. A store write waits for its
-SRAM while reads use it. After 8 cycles of waiting the tile raises
-``xt_hold``, and the arbiter grants nothing to that bank for one cycle.
+read returns in 9 cycles for all eight banks. A store write never meets a
+crossbar read, because a load is accepted only when no query is in flight,
+so the bank writes each store word in the cycle it arrives. The bank's own
+assertion checks this in every bench run.
 
 Spine
 -----

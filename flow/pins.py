@@ -20,7 +20,7 @@ TILE_GROUPS = [
     ["rs_credit", "rs_valid", "rs_last", "rs_data"],
     ["xi_rsp_valid", "xi_rsp_lane", "xi_rsp_data"],
     ["clk", "rst_n", "test_mode", "scan_en", "scan_in", "scan_out"],
-    ["xt_req_valid", "xt_req_addr", "xt_hold", "xt_rsp_data"],
+    ["xt_req_valid", "xt_req_addr", "xt_rsp_data"],
     ["wr_valid", "wr_kind", "wr_addr", "wr_data", "wr_credit"],
     ["xi_req_valid", "xi_req_lane", "xi_req_bank", "xi_req_addr", "xi_credit"],
 ]

@@ -3,9 +3,8 @@
 // Four 256x128 SRAMs hold the tile's 64 descriptors, word w of slot s in
 // SRAM w[1:0] at row {s, w[3:2]}. A crossbar read is registered at the port,
 // presented to its SRAM in the next cycle and returned through the 4:1 mux
-// into the output register one cycle later. A store word is written in any
-// cycle in which the read does not use its SRAM. After 8 blocked cycles we
-// raise xt_hold for one cycle, so the arbiter leaves a gap for the store.
+// into the output register one cycle later. A load is accepted only when no
+// query is in flight, so stores and crossbar reads never meet at an SRAM.
 
 module fme_bank (
   input  logic          clk,
@@ -15,7 +14,6 @@ module fme_bank (
   input  logic          xt_req_valid,
   input  logic [9:0]    xt_req_addr,
   output logic [127:0]  xt_rsp_data,
-  output logic          xt_hold,
 
   // stores from the write-bus unit
   input  logic          store_valid,
@@ -32,8 +30,6 @@ module fme_bank (
   logic [3:0]          sram_en;
   logic [7:0]          sram_addr [4];
   logic [127:0]        sram_data [4];
-  logic                store_blocked;
-  logic [2:0]          wait_count;
 
   // Port registers
   always_ff @(posedge clk) begin
@@ -49,8 +45,7 @@ module fme_bank (
   end
 
   // SRAM ports
-  assign store_blocked = read_valid && read_addr[1:0] == store_addr[1:0];
-  assign store_done = store_valid && !store_blocked;
+  assign store_done = store_valid;
 
   for (genvar k = 0; k < 4; k++) begin : g_sram
     assign sram_read[k] = read_valid && read_addr[1:0] == 2'(k);
@@ -74,21 +69,10 @@ module fme_bank (
     xt_rsp_data <= sram_data[read_select];
   end
 
-  // Store starvation guard
+  // Checks
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wait_count <= 3'd0;
-      xt_hold <= 1'b0;
-    end else begin
-      xt_hold <= 1'b0;
-      if (!store_valid || !store_blocked) begin
-        wait_count <= 3'd0;
-      end else begin
-        wait_count <= wait_count + 3'd1;
-        if (wait_count == 3'd7) begin
-          xt_hold <= 1'b1;
-        end
-      end
+    if (rst_n) begin
+      assert (!(read_valid && store_valid));
     end
   end
 

@@ -24,7 +24,6 @@ module fme_tile
   input  logic                        xt_req_valid,
   input  logic [9:0]                  xt_req_addr,
   output logic [127:0]                xt_rsp_data,
-  output logic                        xt_hold,
 
   // write bus
   input  logic                        wr_valid,
@@ -167,7 +166,6 @@ module fme_tile
     .xt_req_valid (xt_req_valid),
     .xt_req_addr  (xt_req_addr),
     .xt_rsp_data  (xt_rsp_data),
-    .xt_hold      (xt_hold),
     .store_valid  (store_valid),
     .store_addr   (store_addr),
     .store_data   (store_data),

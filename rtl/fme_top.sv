@@ -183,7 +183,6 @@ module fme_top
   logic [TILES-1:0]            xt_req_valid;
   logic [TILES-1:0][9:0]       xt_req_addr;
   logic [TILES-1:0][127:0]     xt_rsp_data;
-  logic [TILES-1:0]            xt_hold;
   logic [TILES-1:0]            wr_valid;
   logic [TILES-1:0][1:0]       wr_credit;
   logic [TILES-1:0]            rs_valid;
@@ -383,8 +382,7 @@ module fme_top
     .xi_rsp_data(xi_rsp_data),
     .xt_req_valid(xt_req_valid),
     .xt_req_addr(xt_req_addr),
-    .xt_rsp_data(xt_rsp_data),
-    .xt_hold(xt_hold)
+    .xt_rsp_data(xt_rsp_data)
   );
 
   // tiles: 0 to 3 west from north to south, 4 to 7 east
@@ -406,7 +404,6 @@ module fme_top
     .xt_req_valid(xt_req_valid[0]),
     .xt_req_addr(xt_req_addr[0]),
     .xt_rsp_data(xt_rsp_data[0]),
-    .xt_hold(xt_hold[0]),
     .wr_valid(wr_valid[0]),
     .wr_kind(bus_kind[1]),
     .wr_addr(bus_addr[1]),
@@ -436,7 +433,6 @@ module fme_top
     .xt_req_valid(xt_req_valid[1]),
     .xt_req_addr(xt_req_addr[1]),
     .xt_rsp_data(xt_rsp_data[1]),
-    .xt_hold(xt_hold[1]),
     .wr_valid(wr_valid[1]),
     .wr_kind(bus_kind[2]),
     .wr_addr(bus_addr[2]),
@@ -466,7 +462,6 @@ module fme_top
     .xt_req_valid(xt_req_valid[2]),
     .xt_req_addr(xt_req_addr[2]),
     .xt_rsp_data(xt_rsp_data[2]),
-    .xt_hold(xt_hold[2]),
     .wr_valid(wr_valid[2]),
     .wr_kind(bus_kind[3]),
     .wr_addr(bus_addr[3]),
@@ -496,7 +491,6 @@ module fme_top
     .xt_req_valid(xt_req_valid[3]),
     .xt_req_addr(xt_req_addr[3]),
     .xt_rsp_data(xt_rsp_data[3]),
-    .xt_hold(xt_hold[3]),
     .wr_valid(wr_valid[3]),
     .wr_kind(bus_kind[4]),
     .wr_addr(bus_addr[4]),
@@ -526,7 +520,6 @@ module fme_top
     .xt_req_valid(xt_req_valid[4]),
     .xt_req_addr(xt_req_addr[4]),
     .xt_rsp_data(xt_rsp_data[4]),
-    .xt_hold(xt_hold[4]),
     .wr_valid(wr_valid[4]),
     .wr_kind(bus_kind[1]),
     .wr_addr(bus_addr[1]),
@@ -556,7 +549,6 @@ module fme_top
     .xt_req_valid(xt_req_valid[5]),
     .xt_req_addr(xt_req_addr[5]),
     .xt_rsp_data(xt_rsp_data[5]),
-    .xt_hold(xt_hold[5]),
     .wr_valid(wr_valid[5]),
     .wr_kind(bus_kind[2]),
     .wr_addr(bus_addr[2]),
@@ -586,7 +578,6 @@ module fme_top
     .xt_req_valid(xt_req_valid[6]),
     .xt_req_addr(xt_req_addr[6]),
     .xt_rsp_data(xt_rsp_data[6]),
-    .xt_hold(xt_hold[6]),
     .wr_valid(wr_valid[6]),
     .wr_kind(bus_kind[3]),
     .wr_addr(bus_addr[3]),
@@ -616,7 +607,6 @@ module fme_top
     .xt_req_valid(xt_req_valid[7]),
     .xt_req_addr(xt_req_addr[7]),
     .xt_rsp_data(xt_rsp_data[7]),
-    .xt_hold(xt_hold[7]),
     .wr_valid(wr_valid[7]),
     .wr_kind(bus_kind[4]),
     .wr_addr(bus_addr[4]),

@@ -4,7 +4,7 @@
 // tile gets two grants in a cycle. After the grant the path is fixed: granted
 // request register (edge 2), the target tile (edges 3 to 5), the bank data register
 // (edge 6) and the switch output per tile (edge 7), steered by the grant delayed
-// four cycles. A bank whose registered xt_hold is high gets no grant that cycle.
+// four cycles.
 
 module fme_xbar
   import fme_pkg::*;
@@ -26,8 +26,7 @@ module fme_xbar
   // targets, one per bank
   output logic [TILES-1:0]            xt_req_valid,
   output logic [TILES-1:0][9:0]       xt_req_addr,
-  input  logic [TILES-1:0][127:0]     xt_rsp_data,
-  input  logic [TILES-1:0]            xt_hold
+  input  logic [TILES-1:0][127:0]     xt_rsp_data
 );
 
   // lane queues (edge 1)
@@ -98,24 +97,15 @@ module fme_xbar
   end
 
   // bank arbitration
-  logic [TILES-1:0]             hold;
   logic [TILES-1:0][TILES-1:0]  bank_request;
   logic [TILES-1:0][TILES-1:0]  bank_grant;
   logic [TILES-1:0]             tile_granted;
   logic [TILES-1:0][2:0]        tile_bank;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold <= '0;
-    end else begin
-      hold <= xt_hold;
-    end
-  end
-
   always_comb begin
     for (int b = 0; b < TILES; b++) begin
       for (int t = 0; t < TILES; t++) begin
-        bank_request[b][t] = offer_valid[t] && offer_bank[t] == 3'(b) && !hold[b];
+        bank_request[b][t] = offer_valid[t] && offer_bank[t] == 3'(b);
       end
     end
   end

@@ -32,3 +32,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# tile outline fixed at RTL freeze (122.688 x 157.680 um, 54% utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 19346

@@ -56,11 +56,6 @@ load_ff = 5.0
 # Coverage exclusions: code that no input reaches. An exclusion selects whole
 # lines, so a reachable arm on the same line leaves the count with it.
 [[coverage.exclude]]
-module = "fme_bank"
-text = ["if (!store_valid || !store_blocked)", "if (wait_count == 3'd7)"]
-reason = "a store waits only while a crossbar read holds its SRAM, and a load is accepted only when no query is in flight, so no store ever waits and the counter stays at zero (the reset arm on line 84 is covered)"
-
-[[coverage.exclude]]
 module = "fme_fp32_add"
 text = ["total_plus_one[25] ?"]
 reason = "total_plus_one is two 24-bit significands plus one, at most 2^25 - 1, so bit 25 is never set (the other arm of both lines is covered)"

@@ -87,14 +87,20 @@ output_ns = [0.0, 4.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
-# sustained matching rate of the top-level workload, all lanes together
-# (peak is 64 dimensions per cycle with two lanes a tile)
+# sustained matching rate of the top-level workload, all lanes together:
+# at least half the peak of 32 dimensions per cycle, with one lane a tile
+# (LANES = 1, set after trial synthesis)
 [[goal]]
 figure = "bench_dims_per_cycle"
-min = 32.0
+min = 16.0
 
 # the through-bus keeps exactly three core-clock stages
 [[goal]]
 figure = "bench_thru_latency_cycles"
 min = 3
 max = 3
+
+# die outline fixed at RTL freeze (329.562 x 690.930 um)
+[[goal]]
+figure = "die_area_um2"
+max = 227710

@@ -1216,8 +1216,7 @@ def workload():
 # cycles of its first request. The rest of the bound is the packet's beats
 # reaching the tile at one beat every 2 cycles after its tlast, and a fixed
 # allowance for the dispatch, the 9-cycle read, the lane pipeline and the
-# result path (about 50 cycles, doubled). No load runs meanwhile, so no bank
-# raises xt_hold.
+# result path (about 50 cycles, doubled). No load runs meanwhile.
 SHARE_FIXED = 100
 
 

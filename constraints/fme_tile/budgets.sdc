@@ -15,7 +15,7 @@ set_output_delay {*}$outside -min -35 $outputs
 set inputs [get_ports xt_req_*]
 set_input_delay {*}$outside -max 600 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set outputs [get_ports {xt_rsp_data* xt_hold}]
+set outputs [get_ports {xt_rsp_data*}]
 set_output_delay {*}$outside -max 600 $outputs
 set_output_delay {*}$outside -min -35 $outputs
 
