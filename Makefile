@@ -93,7 +93,7 @@ $$($(1)_BUILD)/7_grt.odb: $$($(1)_BUILD)/stamps/grt
 	$$(call run,7_grt,env CORNERS="slow fast" GRT_INPUT=$$(if $$($(1)_BLOCKS),6_4_trunk,6_cts) $$(OPENROAD) flow/grt.tcl)
 
 $$($(1)_BUILD)/stamps/route: $$($(1)_BUILD)/7_grt.odb $$(LOAD_FILES) $$($(1)_SDC) flow/route.tcl FORCE
-	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_ROUTE_TOP_LAYER) $$($(1)_DETAILED_ROUTE_ITERATIONS))
+	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_ROUTE_TOP_LAYER) $$($(1)_DETAILED_ROUTE_ITERATIONS) $$($(1)_CLOCK_BOTTOM_LAYER))
 $$($(1)_BUILD)/8_route.odb: $$($(1)_BUILD)/stamps/route
 	$$(call run,8_route,$$(OPENROAD) flow/route.tcl)
 

@@ -11,6 +11,11 @@ ROW_HEIGHT = 0.270
 # top's M4 tracks (0.048 um pitch) and their outline on the rows.
 TILE_Y_GRID = 2.16
 BANK_CHANNEL = 10.0
+# Keep-out below each bank's pin corner, where the channel's wires turn
+# toward the logic. With cells up to the SRAM's halo, the fourth pass kept
+# four router violations at bank 3's lowest pins for its last 10 passes.
+CORNER_DEPTH = 4.0
+CORNER_UNDER = 6.0
 # half the gap between the lane SRAM and the queue, whose pin edge faces it:
 # with 6 um the router found no way to some of its pins
 QUEUE_GAP = 6.0
@@ -160,6 +165,7 @@ def place_tile(block):
         # the logic; cells there drew bank wires across the last SRAM.
         east = x1 if index == len(banks) - 1 else min(x, x1)
         channel_blockage(block, pin_edge, row_y, east, y1)
+        channel_blockage(block, pin_edge - CORNER_UNDER, row_y - CORNER_DEPTH, east, row_y)
 
     # query SRAM of each lane on the south edge, pins east toward its lane,
     # lane 0 at the west corner and lane 1 a third of the way across

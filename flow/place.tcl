@@ -26,7 +26,8 @@ if {$design eq "fme_tile"} {
     set box [[sta::sta_to_db_inst $cell] getBBox]
     set east_bank [expr {[$box xMax] == $east_edge}]
     # MY turns the pin edge east, so the channel lies east of the SRAM.
-    set mouth [list [expr {[$box xMax] / double($dbu) + 1.0}] [expr {[$box yMin] / double($dbu) - 3.0}]]
+    # below the keep-out at the pin corner (flow/macros.py)
+    set mouth [list [expr {[$box xMax] / double($dbu) + 1.0}] [expr {[$box yMin] / double($dbu) - 6.0}]]
     foreach sta_pin [get_pins -of_objects $cell] {
       set iterm [sta::sta_to_db_pin $sta_pin]
       set net [$iterm getNet]

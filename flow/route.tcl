@@ -2,7 +2,7 @@
 source flow/load.tcl
 load_database $build/7_grt.odb 1
 
-set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M2-$::env(ROUTE_TOP_LAYER)
+set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock $::env(CLOCK_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
 read_guides $build/7_grt.guide
 
 set reports $build/reports

@@ -44,5 +44,6 @@ HOLD_BUFFER_PERCENT := 20
 # hold margin of the post-route threshold-flavour swaps (flow/eco.tcl)
 ECO_HOLD_MARGIN := 10
 GRT_HOLD_REPAIR := 1
-# lowest layer of clock wires in global routing
-CLOCK_BOTTOM_LAYER := M2
+# Clock wires are held to M4 and M5. With M2 allowed, one leaf took about
+# 3.5 kOhm of low-layer wire to its farthest sinks (113 ps of slew).
+CLOCK_BOTTOM_LAYER := M4
