@@ -28,6 +28,81 @@ if {$::env(BLOCKS) ne ""} {
   set held_blocks [hold_block_clocks]
 }
 
+# A clock gate whose registers lie far apart gets a twin for the far half.
+# Placement spread the registers of one gate in row 2's result buffer over
+# 200 um of the spine, and the branch below the gate reached 240 ps of clock
+# slew at TT in the fourth full pass. The twin shares the gate's inputs, so
+# both halves see the same enable. A level turns this on with CTS_GATE_SPAN,
+# in um.
+proc split_clock_gate {gate span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] < 2} { return 0 }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {max($width, $height) <= $span} { return 0 }
+  set axis [expr {$height > $width ? 1 : 0}]
+  set order [lsort -integer -index 1 [lmap iterm $loads x $xs y $ys {list $iterm [expr {$axis ? $y : $x}]}]]
+  set half [expr {[llength $order] / 2}]
+  set twin_loads [lmap item [lrange $order $half end] {lindex $item 0}]
+  set own_loads [lmap item [lrange $order 0 [expr {$half - 1}]] {lindex $item 0}]
+
+  set twin [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_twin"]
+  set twin_net [odb::dbNet_create $block "[$gated getName]_twin"]
+  $twin_net setSigType CLOCK
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    set name [[$iterm getMTerm] getName]
+    if {$name eq "GCLK"} {
+      [$twin findITerm GCLK] connect $twin_net
+    } else {
+      [$twin findITerm $name] connect $net
+    }
+  }
+  foreach iterm $twin_loads {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  foreach pair [list [list $gate $own_loads] [list $twin $twin_loads]] {
+    lassign $pair inst group
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $inst setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+    $inst setPlacementStatus PLACED
+  }
+  return 1
+}
+
+if {$::env(CTS_GATE_SPAN) ne ""} {
+  set twins 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    incr twins [split_clock_gate $inst $::env(CTS_GATE_SPAN)]
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  puts "cts: $twins clock gates split, whose registers spread over $::env(CTS_GATE_SPAN) um"
+}
+
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   {*}$::env(CTS_ARGS)
@@ -206,6 +281,101 @@ proc free_target {gate} {
   return [mean_late_arrival [dict get $::free_pins $root]]
 }
 
+proc report_branches {label} {
+  dict for {root pins} $::free_pins {
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    puts [format "cts: %s, free registers of %s: %d, mean %.1f ps, %.1f to %.1f ps" $label \
+      [$root getName] [llength $pins] [mean_late_arrival $pins] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  set gaps {}
+  dict for {gate pins} $::gated_pins {
+    set gap [expr {[mean_late_arrival $pins] - [free_target $gate]}]
+    lappend gaps $gap
+    puts [format "cts: %s, gate %s, %d registers, %+.1f ps against the free registers" $label \
+      [$gate getName] [llength $pins] $gap]
+  }
+  set gaps [lsort -real $gaps]
+  puts [format "cts: %s, %d gated branches from %+.1f to %+.1f ps, median %+.1f ps" $label \
+    [llength $gaps] [lindex $gaps 0] [lindex $gaps end] [lindex $gaps [expr {[llength $gaps] / 2}]]]
+}
+report_branches "after the tree"
+
+# The tree builder hangs the clock gates on a tree of their own and delays
+# that tree as a whole with a chain of delay buffers, counting too little for
+# each gate's own delay and its branch below: in the fourth full pass a gate's
+# registers came out up to 160 ps after the free ones. While the latest gate
+# is late, the delay buffer nearest above it is taken out of its path; the
+# gates that this leaves early then get delay buffers of their own below.
+# A level turns this on with CTS_LATE_GATES = bypass.
+proc bypass_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+proc delay_buffers_above {gate} {
+  set found {}
+  set net [[$gate findITerm CLK] getNet]
+  for {set depth 0} {$depth < 256} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    if {[string match *delaybuf_* [$inst getName]]} { lappend found [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $found
+}
+
+# Each round takes out, for the late gates from the latest down, the nearest
+# delay buffer above them, if every gate below that buffer is late too; the
+# latest gate's buffer goes in any case.
+if {$::env(CTS_LATE_GATES) eq "bypass"} {
+  set bypassed 0
+  set half_step [expr {$::env(CTS_DELAY_STEP) / 2.0}]
+  for {set round 0} {$round < 64} {incr round} {
+    set gaps [dict create]
+    set below [dict create]
+    dict for {gate pins} $gated_pins {
+      dict set gaps $gate [expr {[mean_late_arrival $pins] - [free_target $gate]}]
+      foreach name [delay_buffers_above $gate] { dict lappend below $name $gate }
+    }
+    set order [lsort -real -decreasing -stride 2 -index 1 $gaps]
+    set taken {}
+    set touched [dict create]
+    foreach {gate gap} $order {
+      if {$gap < $half_step} break
+      if {[dict exists $touched $gate]} continue
+      set path [delay_buffers_above $gate]
+      if {![llength $path]} {
+        puts [format "cts: %s stays %.1f ps late, with no delay buffer above it" [$gate getName] $gap]
+        continue
+      }
+      set name [lindex $path 0]
+      set all_late 1
+      foreach other [dict get $below $name] {
+        if {[dict get $gaps $other] < $half_step || [dict exists $touched $other]} { set all_late 0 }
+      }
+      if {!$all_late && [llength $taken]} continue
+      foreach other [dict get $below $name] { dict set touched $other 1 }
+      lappend taken $name
+    }
+    if {![llength $taken]} break
+    set block [ord::get_db_block]
+    foreach name $taken { bypass_buffer [$block findInst $name] }
+    incr bypassed [llength $taken]
+    estimate_parasitics -placement
+  }
+  puts "cts: $bypassed delay buffers of the tree builder taken out above late clock gates"
+}
+
 for {set round 0} {$round < 12} {incr round} {
   set added 0
   dict for {gate pins} $gated_pins {
@@ -225,10 +395,7 @@ for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
 }
 puts "cts: $delay_count delay buffers ahead of [dict size $gated_pins] clock gates"
-dict for {gate pins} $gated_pins {
-  puts [format "cts: %s registers %d, mean late arrival %.1f ps, free registers %.1f ps" \
-    [$gate getName] [llength $pins] [mean_late_arrival $pins] [free_target $gate]]
-}
+report_branches "balanced"
 
 if {$::env(BLOCKS) ne ""} {
   build_block_trunk $held_blocks

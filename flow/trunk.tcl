@@ -244,6 +244,30 @@ proc build_block_trunk {held} {
   }
 
 
+  # The register tree's root stands in the middle of its sinks, far from the
+  # clock port. Unrepeated, the 280 um wire between them was estimated at
+  # twice its extracted capacitance, since it has few neighbours, and at FF
+  # the launch clock read 48 ps later than extraction gave, which hid hold
+  # misses in the fourth full pass. The wire is repeated every TRUNK_STEP um.
+  set feed_pins {}
+  foreach pin $tree_loads {
+    lassign [trunk_center [sta::sta_to_db_pin $pin]] root_x root_y
+    set length [expr {abs($root_x - $port_x) + abs($root_y - $port_y)}]
+    set feeds [expr {int($length / $step_um)}]
+    set feed_loads [list $pin]
+    for {set index $feeds} {$index >= 1} {incr index -1} {
+      set share [expr {double($index) / ($feeds + 1)}]
+      set x [expr {$port_x + $share * ($root_x - $port_x)}]
+      set y [expr {$port_y + $share * ($root_y - $port_y)}]
+      set name [lindex [trunk_insert $trunk_cell $root_name $feed_loads $x $y clkroot_feed_[llength $feed_pins]_$index] 0]
+      set feed_loads [list [get_pins $name/A]]
+    }
+    lappend feed_pins {*}$feed_loads
+    puts [format "trunk: %d repeaters on the %.0f um from the clock port to %s" $feeds $length [get_full_name $pin]]
+  }
+  set tree_loads $feed_pins
+  estimate_parasitics -placement
+
   # the register tree goes later until no block needs feeding before its tap,
   # so that each tap's delay buffers can then centre its gap within half a step
   set root_delays 0

@@ -18,6 +18,11 @@ set_case_analysis 0 [get_ports test_mode]
 # every flop's SE pin. Its hold stays timed.
 set_false_path -setup -from [get_ports scan_en]
 
+# The crossbar's request wires to the far tiles read up to 357 ps of slew at
+# SS after extraction, where the global-route estimate had met 300 ps, so the
+# flow repairs to a lower limit than the library's 320 ps.
+set_max_transition 250 [current_design]
+
 source constraints/fme_top/environment.sdc
 source constraints/fme_top/crossings.sdc
 # scan port budgets in ps (input, output): outside share of the cycle for ports that only scan shift uses

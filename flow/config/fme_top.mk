@@ -27,11 +27,19 @@ IMAGE_RESOLUTION := 0.5
 # clock tree and repair; margins in ps
 CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-CTS_ARGS :=
+# The tree's long branches are repeated every 70 um, since an unrepeated
+# 208 um branch was estimated at twice its extracted capacitance.
+CTS_ARGS := -distance_between_buffers 70
 CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 CTS_DELAY_STEP := 18
 # a clock buffer of its own beside each macro's clock pins (flow/cts.tcl)
 MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
+# The tree builder's delay chain above the clock gates left their registers
+# up to 160 ps after the free ones; flow/cts.tcl takes buffers out of it.
+CTS_LATE_GATES := bypass
+# Placement spread one gate's registers over 200 um of the spine, so a gate
+# whose registers span more than this gets a twin for the far half.
+CTS_GATE_SPAN := 80
 # Own trunk down the spine (flow/trunk.tcl): repeaters every TRUNK_STEP um
 # from the clock port, and a tap buffer beside each tile's clk pin.
 TRUNK_TAP_BUFFER := BUFx8_ASAP7_75t_L
