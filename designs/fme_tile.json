@@ -71,7 +71,8 @@
       "+test=config",
       "+test=thru",
       "+test=workload",
-      "+test=compare_noabort"
+      "+test=compare_noabort",
+      "+test=contention"
     ]
   },
   "spec": "doc/interface.rst",

@@ -272,22 +272,61 @@ Ordering
    * - Requests that meet
      - Outcome
    * - a query and a load of a candidate that the query lists
-     - a query sees every load accepted before its header beat and none
-       accepted after; the two streams are never accepted in the same cycle
+     - A query sees every load accepted before its header beat and none
+       accepted after. The two streams are never accepted in the same cycle.
    * - a query header and a load header, both waiting
-     - the load goes first; from the cycle after ``ld_tvalid`` rises, no
+     - The load goes first. From the cycle after ``ld_tvalid`` rises, no
        query header is accepted until the load's ``tlast`` beat has been
-       accepted
+       accepted.
    * - two loads of one index
-     - the later load's words replace the earlier's
+     - The later load's words replace the earlier's.
    * - results of several queries
-     - results leave in completion order, which is free; match them by tag
+     - Results leave in completion order, which is free. Match them by tag.
    * - two tiles finishing together
-     - served in turn; the order between them is free
+     - They are served in turn, and the order between them is free.
    * - a ``CTRL`` write and queries in flight
-     - a query uses the configuration that the core held when its header was
-       dispatched; a query whose header is accepted within 10 ``pclk`` cycles
-       after the write may use either value
+     - A query uses the configuration that the core held when its header was
+       dispatched. A query whose header is accepted within 10 ``pclk`` cycles
+       after the write may use either value.
+   * - reads of one bank by the lanes of several tiles
+     - The bank serves one read a cycle, round robin over the tiles, and a
+       tile gets at most one read a cycle. A waiting tile is served before any
+       other tile is served twice. The order of service is free and no result
+       depends on it.
+   * - a ``CTRL`` write and a status snapshot
+     - Neither waits for the other. A ``CTRL`` read returns the new value from
+       the next access on. ``STATUS.READY`` reads 0 from the access after the
+       write until the core holds the new value, at most 8 ``pclk`` cycles
+       later. The counters go on changing, and every read returns one whole
+       snapshot.
+   * - two ``CTRL`` writes before the first has reached the core
+     - The core ends with the value written last. It may hold the first one
+       for a while.
+   * - ``rst_n`` and a load packet
+     - The load is lost, and its descriptor is undefined until it is loaded
+       again.
+   * - ``rst_n`` and a query packet, or a query in flight
+     - The query is lost and gives no result.
+   * - ``rst_n`` and a result packet
+     - The packet is cut off after the beats already transferred. The first
+       beat after the reset is the first beat of another packet.
+   * - ``rst_n`` and an APB access
+     - The access completes without wait states, and ``CTRL`` keeps what is
+       written. The core receives ``CTRL`` after its reset. ``STATUS.READY``
+       reads 0 from 8 ``pclk`` cycles after ``rst_n`` falls until the core
+       holds the configuration again. The counters keep their last snapshot
+       until the first one after the reset, which reads zero.
+   * - ``preset_n`` and a load, a query or a result packet
+     - The packet completes. A query header that was accepted before
+       ``preset_n`` fell but not yet dispatched waits for the default
+       configuration and runs with it.
+   * - ``preset_n`` and an APB access
+     - An access that is still open when the APB side's synchronized reset
+       takes effect, 2 ``pclk`` cycles after ``preset_n`` falls, waits with
+       ``apb_pready`` low and completes 3 ``pclk`` cycles after ``preset_n``
+       rises. A read then returns the register's reset value, and a ``CTRL``
+       write takes effect and is sent to the core. A ``CTRL`` write that
+       completes before then is overwritten by the reset.
 
 A load header is accepted only when no query is in flight: every query
 accepted before it has finished in its tile (its result has reached the
@@ -314,12 +353,22 @@ with ``tlast``. Each malformed load packet adds one to ``LOAD_ERRORS``.
 Throughput
 ----------
 
-Each of the 16 lanes compares four dimensions a cycle, so the peak rate is 64
-dimensions per cycle. The sustained rate with lists of 64 to 256 candidates
-spread uniformly over the banks is at least 32 dimensions per cycle, counted
+Each tile holds one lane (``PARAM`` gives the number), and each of the eight
+lanes compares four dimensions a cycle, so the peak rate is 32 dimensions per
+cycle. The sustained rate with lists of 64 to 256 candidates
+spread uniformly over the banks is at least 16 dimensions per cycle, half
+the peak, counted
 as 128 dimensions for every listed candidate over the cycles from the first
 query header to the last result beat. Abandoned candidates count in full,
 because the rate is that of the matching service.
+
+A lane compares a candidate in 32 cycles when its reads do not wait for
+another tile. A query of ``n`` candidates that has its tile and the banks it
+reads to itself, with ``ABORT_EN`` low, therefore gives its result about
+``32n`` cycles after its packet has reached the tile. When several tiles read
+one bank they are served in turn (see Ordering). An abandoned candidate stops
+reading, so with all eight tiles on one bank it takes at most 12 of the bank's
+reads, against 16 for a candidate that is compared in full.
 
 APB registers
 -------------
@@ -346,7 +395,7 @@ outside an access.
    * - 0x004
      - ``PARAM``
      - RO
-     - 0x0001_0802
+     - 0x0001_0801
      - ``[3:0]`` lanes a tile, ``[11:8]`` tiles, ``[23:16]`` version
    * - 0x008
      - ``CTRL``

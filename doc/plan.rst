@@ -449,3 +449,60 @@ through the same trees, and every clock gate is forced on by ``test_mode``.
 
 Port budgets count from the mean clock arrival at the registers
 (``at_mean_arrival`` in the SDC), so the long trunk does not eat into them.
+
+Verification
+------------
+
+The top-level testbench (``tb/fme_tb.sv``) drives ``fme_top`` from command,
+stimulus and expected-result files that ``tests/gen_cases.py`` writes into
+``tests/cases``, with every result computed by the reference model. It checks
+each result beat against the model, the stream and APB protocols, the
+ordering rules and the reset behaviour of the interface specification, and
+the through-bus latency. Its runs are listed in ``design.json``, and the
+tile's sign-off runs the same bench with the tile under test as
+``u_tile_0``.
+
+The reset rules of the requirements are covered by these runs. Every
+``rst_n`` pulse lasts the minimum of 16 ``clk`` cycles and every
+``preset_n`` pulse the minimum of 4 ``pclk`` cycles, except for one long core
+reset in ``reset_core`` during which APB accesses run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Run and what it does
+   * - ``rst_n`` alone in mid-traffic
+     - ``reset_core``: three rounds of queries and loads under back-pressure,
+       a load and a query cut at several beats, a result cut between its
+       beats. ``thru``: during through-bus traffic.
+   * - ``preset_n`` alone in mid-traffic
+     - ``reset_apb``: four rounds of queries and loads under back-pressure
+       after one to three ``CTRL`` writes, a result held between its beats
+       across the reset. ``thru``: during through-bus traffic.
+   * - an access in the first cycle after ``rst_n`` ends
+     - ``reset_core``: a load, a query header, both, and an APB read, offered
+       0 to 5 cycles after ``rst_n`` rises.
+   * - an access in the first cycle after ``preset_n`` ends
+     - ``reset_apb``: the ``CTRL`` access queued behind every pulse starts
+       in the first ``pclk`` cycle after ``preset_n`` rises, a read and a
+       write of ``CTRL`` are held through the reset, and a query header and
+       a load are offered 0 to 3 cycles after it.
+   * - both resets together at their minimum length
+     - ``reset_both``: both pulses started together in two rounds of traffic
+       and in the sweep below.
+   * - from a random start state
+     - ``reset_core``, ``reset_apb`` and ``reset_both`` drive random values
+       on the stream and APB inputs for 300 to 400 cycles before the first
+       reset. The
+       gate-level runs of sign-off repeat every run from random register
+       states and from all ones.
+   * - in each cycle of a configuration transfer after a ``CTRL`` write
+     - ``rst_n`` in ``reset_core`` and ``preset_n`` in ``reset_apb``, at
+       every ``clk`` offset from 0 to 43 and 0 to 47 after the write.
+   * - in each cycle of the configuration transfer and the snapshots that
+       start when a core reset ends
+     - ``rst_n`` in ``reset_core``, ``preset_n`` in ``reset_apb`` and both in
+       ``reset_both``, at every ``clk`` offset from 0 to 47 after the end of
+       a core reset, each followed by a query and, every sixth offset, a
+       check of the counters.

@@ -34,6 +34,7 @@ module fme_tb;
   localparam int OP_JUNK = 19;
   localparam int OP_THRU = 20;
   localparam int OP_TEST_MODE = 21;
+  localparam int OP_RESULT_CUT = 22;
 
   // query states
   localparam byte WAITING = 0;
@@ -47,16 +48,21 @@ module fme_tb;
   localparam int APB_JUNK = 2;
 
   // registers
-  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h008;
   localparam logic [11:0] REG_STATUS = 12'h00C;
   localparam logic [11:0] REG_RESULTS = 12'h010;
   localparam logic [11:0] REG_QUERY_ERRORS = 12'h014;
   localparam logic [11:0] REG_LOAD_ERRORS = 12'h018;
-  localparam logic [31:0] ID_VALUE = 32'h4746_4D45;
 
   // minimum reset lengths
   localparam int CORE_RESET_MIN = 16;
   localparam int APB_RESET_MIN = 4;
+
+  // A counter read lags the core by up to 8 pclk cycles from its setup
+  // phase, which comes one pclk cycle before the sample, and the core's
+  // counters follow the result port by two clk cycles.
+  localparam int SNAPSHOT_LAG_NS = 90;
+  localparam int HISTORY = 256;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -200,10 +206,19 @@ module fme_tb;
   int latency_checks = 0;
   int tightest_slack = 0;
 
-  // counts since the last core reset
+  // counts since the last core reset, and their values at recent clk edges
   int results_seen = 0;
   int error_results = 0;
   int load_errors = 0;
+  int results_history [HISTORY];
+  int error_history [HISTORY];
+  int load_error_history [HISTORY];
+  int counter_floor [3];
+  longint core_reset_cycle = 0;
+
+  // result cut: res_tready is held low from the next beat 0 taken
+  bit res_cut_armed = 1'b0;
+  bit res_cut_holding = 1'b0;
 
   // back-pressure in percent
   int query_gap = 0;
@@ -407,6 +422,9 @@ module fme_tb;
       load_driver(l_xfer);
       result_monitor(r_xfer);
     end
+    results_history[int'(cycle % HISTORY)] = results_seen;
+    error_history[int'(cycle % HISTORY)] = error_results;
+    load_error_history[int'(cycle % HISTORY)] = load_errors;
   end
 
   task automatic query_header(int k);
@@ -540,9 +558,10 @@ module fme_tb;
         last_result_cycle = cycle;
       end
     end
+    if (xfer && res_second && res_cut_armed) res_cut_holding = 1'b1;
 
     drive_random = xorshift(drive_random);
-    res_tready <= (drive_random % 100) >= result_low;
+    res_tready <= (drive_random % 100) >= result_low && !res_cut_holding;
   endtask
 
   task automatic check_latency(int k);
@@ -663,7 +682,7 @@ module fme_tb;
         slot = apb_head % APB_SLOTS;
         case (apb_kind[slot])
           APB_ACCESS: apb_access(apb_address[slot], apb_data[slot], apb_expect[slot]);
-          APB_RESET: apb_reset_pulse(int'(apb_address[slot]), apb_data[slot][0]);
+          APB_RESET: apb_reset_pulse(int'(apb_address[slot]), apb_data[slot][0], apb_data[slot][1]);
           default: apb_junk(int'(apb_address[slot]));
         endcase
         apb_head++;
@@ -671,7 +690,8 @@ module fme_tb;
     end
   end
 
-  // address bits: 11:0 address, 16 error expected, 17 no wait, 18 no data check, 19 write
+  // address bits: 11:0 address, 16 error expected, 17 no wait, 18 no data check,
+  // 19 write, 20 STATUS.READY only, 21 counter against the result history
   task automatic apb_access(logic [31:0] address, logic [31:0] data, logic [31:0] expect_value);
     int waits;
     bit settled;
@@ -697,17 +717,59 @@ module fme_tb;
     if (apb_pslverr !== address[16])
       fail($sformatf("APB %s of %03h: pslverr %0b, expected %0b", kind, address[11:0],
                      apb_pslverr, address[16]));
-    if ((!write && !address[18] || address[16]) && apb_prdata !== (write ? 32'h0 : expect_value))
+    if (address[21]) begin
+      check_counter(address[11:0], apb_prdata);
+    end else if (address[20]) begin
+      if (apb_prdata[0] !== expect_value[0])
+        fail($sformatf("STATUS read %08h, READY expected %0b", apb_prdata, expect_value[0]));
+    end else if ((!write && !address[18] || address[16]) && apb_prdata !== (write ? 32'h0 : expect_value)) begin
       fail($sformatf("APB %s of %03h: prdata %08h, expected %08h", kind, address[11:0],
                      apb_prdata, write ? 32'h0 : expect_value));
+    end
     progress_cycle = cycle;
     @(negedge pclk);
     apb_penable = 1'b0;
   endtask
 
-  // preset_n low for a number of pclk cycles, optionally with a read of ID
-  // started inside the reset, which must wait until the reset is over
-  task automatic apb_reset_pulse(int length, bit hold);
+  // A counter read must lie between the bench's own count one snapshot lag
+  // before the sample and its count now, and never below the last read.
+  task automatic check_counter(logic [11:0] address, logic [31:0] value);
+    int which;
+    int lag;
+    int low;
+    int high;
+    int slot;
+    lag = int'(real'(SNAPSHOT_LAG_NS) / (2.0 * clk_half_ns)) + 3;
+    which = address == REG_RESULTS ? 0 : (address == REG_QUERY_ERRORS ? 1 : 2);
+    if (cycle - lag <= core_reset_cycle) begin
+      fail($sformatf("counter read of %03h within the snapshot lag of a core reset", address));
+      return;
+    end
+    slot = int'((cycle - lag) % HISTORY);
+    case (which)
+      0: begin
+        low = results_history[slot];
+        high = results_seen;
+      end
+      1: begin
+        low = error_history[slot];
+        high = error_results;
+      end
+      default: begin
+        low = load_error_history[slot];
+        high = load_errors;
+      end
+    endcase
+    if (int'(value) < low || int'(value) > high || int'(value) < counter_floor[which])
+      fail($sformatf("counter %03h read %0d, expected %0d to %0d and at least the last read %0d",
+                     address, value, low, high, counter_floor[which]));
+    else counter_floor[which] = int'(value);
+  endtask
+
+  // preset_n low for a number of pclk cycles, optionally with a read or a
+  // write of CTRL started inside the reset, which must wait until the reset
+  // is over; the read returns the reset value
+  task automatic apb_reset_pulse(int length, bit hold, bit hold_write);
     int edges;
     preset_n = 1'b0;
     for (int i = 1; i <= length; i++) begin
@@ -715,8 +777,9 @@ module fme_tb;
       if (hold && i == 2) begin
         apb_psel = 1'b1;
         apb_penable = 1'b0;
-        apb_pwrite = 1'b0;
-        apb_paddr = REG_ID;
+        apb_pwrite = hold_write;
+        apb_paddr = REG_CTRL;
+        apb_pwdata = 32'h0;
       end
       if (hold && i == 3) apb_penable = 1'b1;
     end
@@ -728,12 +791,14 @@ module fme_tb;
         @(posedge pclk);
         edges++;
       end while (!apb_pready && edges < 50);
-      if (edges < 3) fail($sformatf("held APB read completed %0d pclk edges after preset_n rose", edges));
-      if (apb_prdata !== ID_VALUE || apb_pslverr)
-        fail($sformatf("held APB read of ID: prdata %08h pslverr %0b", apb_prdata, apb_pslverr));
+      if (edges < 3) fail($sformatf("held APB access completed %0d pclk edges after preset_n rose", edges));
+      if (apb_prdata !== (hold_write ? 32'h0 : 32'h1) || apb_pslverr)
+        fail($sformatf("held APB %s of CTRL: prdata %08h pslverr %0b", hold_write ? "write" : "read",
+                       apb_prdata, apb_pslverr));
       @(negedge pclk);
       apb_psel = 1'b0;
       apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
     end
   endtask
 
@@ -798,9 +863,13 @@ module fme_tb;
     load_pending = 1'b0;
     res_second = 1'b0;
     res_waiting = 1'b0;
+    res_cut_armed = 1'b0;
+    res_cut_holding = 1'b0;
     results_seen = 0;
     error_results = 0;
     load_errors = 0;
+    for (int i = 0; i < 3; i++) counter_floor[i] = 0;
+    core_reset_cycle = cycle;
   endtask
 
   // Both resets are held around a window of test_mode, which forces every
@@ -906,7 +975,7 @@ module fme_tb;
         OP_WAIT_APB: wait_apb();
         OP_CORE_RESET: core_reset(a);
         OP_APB_RESET: begin
-          apb_push(APB_RESET, 32'(a), {31'h0, b[0]}, 0);
+          apb_push(APB_RESET, 32'(a), {30'h0, b[2], b[0]}, 0);
           if (!b[1]) wait_apb();
         end
         OP_CHECK_COUNTERS: check_counters();
@@ -935,6 +1004,11 @@ module fme_tb;
         end
         OP_THRU: thru_percent = a;
         OP_TEST_MODE: test_mode_window(a);
+        OP_RESULT_CUT: begin
+          res_cut_armed = a[0];
+          res_cut_holding = 1'b0;
+          while (res_cut_armed && !res_cut_holding) @(negedge clk);
+        end
         default: begin
           fail($sformatf("unknown command %0d at %0d", op, pc - 1));
           $finish;

@@ -20,16 +20,19 @@ OPS = {
     "APB_WRITE": 9, "APB_READ": 10, "WAIT_APB": 11, "CORE_RESET": 12,
     "APB_RESET": 13, "CHECK_COUNTERS": 14, "FIGURE_START": 15,
     "FIGURE_END": 16, "QUERY_PARTIAL": 17, "LOAD_PARTIAL": 18, "JUNK": 19,
-    "THRU": 20, "TEST_MODE": 21,
+    "THRU": 20, "TEST_MODE": 21, "RESULT_CUT": 22,
 }
 
 # APB command flags (bits of the address field)
 APB_SLVERR = 1 << 16
 APB_NOWAIT = 1 << 17
 APB_NOCHECK = 1 << 18
+APB_READY_ONLY = 1 << 20
+APB_COUNTER = 1 << 21
 # APB reset flags
 HOLD_READ = 1
 NO_WAIT = 2
+HOLD_WRITE = 4 | HOLD_READ
 # query permission flags
 AFTER_LOAD = 1
 
@@ -153,6 +156,14 @@ class Case:
         flags = (APB_SLVERR if slverr else 0) | (0 if wait else APB_NOWAIT) | (0 if check else APB_NOCHECK)
         self.command("APB_READ", address | flags, expected)
 
+    def ready_read(self, ready, wait=True):
+        """STATUS read that checks READY alone."""
+        self.command("APB_READ", REG_STATUS | APB_READY_ONLY | (0 if wait else APB_NOWAIT), int(ready))
+
+    def counter_read(self, address, wait=False):
+        """Counter read checked against the bench's own count over the snapshot lag."""
+        self.command("APB_READ", address | APB_COUNTER | (0 if wait else APB_NOWAIT))
+
     def wait_apb(self):
         self.command("WAIT_APB")
 
@@ -162,8 +173,13 @@ class Case:
             record["maybe_cut"] = True
         self.command("CORE_RESET", cycles)
 
-    def apb_reset(self, cycles=APB_RESET_MIN, hold_read=False, wait=True):
-        self.command("APB_RESET", cycles, (HOLD_READ if hold_read else 0) | (0 if wait else NO_WAIT))
+    def apb_reset(self, cycles=APB_RESET_MIN, hold_read=False, hold_write=False, wait=True):
+        hold = HOLD_WRITE if hold_write else (HOLD_READ if hold_read else 0)
+        self.command("APB_RESET", cycles, hold | (0 if wait else NO_WAIT))
+
+    def result_cut(self, on=True):
+        """Hold res_tready low from the next first beat taken, or let it go."""
+        self.command("RESULT_CUT", int(on))
 
     def check_counters(self):
         self._close()
@@ -1023,6 +1039,56 @@ def reset_core():
         case.wait_results()
     case.check_counters()
 
+    # a result packet cut between its beats: the next beat after the reset
+    # starts another packet
+    for gap in (0, 5, 40):
+        case.stall(0, 0, 30)
+        traffic(case, rng, query, pool, 6, sizes=(1, 6))
+        case.result_cut()
+        case.delay(gap)
+        case.core_reset()
+        case.stall(0, 0, 0)
+        traffic(case, rng, query, pool, 2, sizes=(1, 6))
+        case.wait_results()
+    case.check_counters()
+
+    # APB accesses all through a long core reset: no wait states, CTRL keeps
+    # what is written, STATUS.READY low once the snapshot lag has passed, and
+    # high again once the core holds the configuration; the counters keep
+    # their last snapshot until the reset ends
+    for value in (1, 0):
+        case.apb_write(REG_CTRL, value, wait=False)
+        case.apb_read(REG_CTRL, value, wait=False)
+        for _ in range(5):
+            case.apb_read(REG_ID, ID, wait=False)
+        case.ready_read(False, wait=False)
+        for address in (REG_RESULTS, REG_QUERY_ERRORS, REG_LOAD_ERRORS):
+            case.counter_read(address)
+        case.apb_write(REG_CTRL, 1 - value, wait=False)
+        case.apb_read(REG_CTRL, 1 - value, wait=False)
+        case.core_reset(30 * CORE_RESET_MIN)
+        case.wait_apb()
+        case.delay(120)
+        case.ready_read(True)
+        case.apb_read(REG_CTRL, 1 - value)
+        case.ask(query, rng.sample(pool, 3))
+        case.wait_results()
+        case.check_counters()
+
+    # a load, a query header or both offered from the first cycles after
+    # rst_n rises, and an APB read started with them
+    for k in range(6):
+        for load, ask, after in ((True, False, False), (False, True, False), (True, True, False), (True, True, True)):
+            case.core_reset()
+            case.delay(k)
+            case.apb_read(REG_CTRL, 1, wait=False)
+            if load:
+                case.load(scratch, offset(rng, query, (0.2,) * 4), now=True)
+            if ask:
+                case.ask(query, [scratch] + rng.sample(pool, 2), after_load=after)
+            case.wait_results()
+    case.check_counters()
+
     # rst_n in each cycle of a configuration transfer
     value = 1
     for k in range(0, 44):
@@ -1036,6 +1102,17 @@ def reset_core():
             case.apb_read(REG_CTRL, value)
         value ^= 1
     case.check_counters()
+
+    # rst_n again in each cycle of the configuration transfer and the first
+    # snapshots that start as a core reset ends
+    for k in range(48):
+        case.core_reset()
+        case.delay(k)
+        case.core_reset()
+        case.ask(query, rng.sample(pool, 2))
+        case.wait_results()
+        if k % 6 == 5:
+            case.check_counters()
     case.write()
 
 
@@ -1076,8 +1153,44 @@ def reset_apb():
         case.check_counters()
     case.stall(0, 0, 0)
 
+    # a CTRL write held through the reset completes after it and is kept
+    for _ in range(2):
+        case.apb_reset(hold_write=True)
+        case.apb_read(REG_CTRL, 0)
+        case.ask(query, rng.sample(pool, 3))
+        case.wait_results()
+        case.apb_write(REG_CTRL, 1)
+
+    # a result packet held between its beats across the reset completes
+    for gap in (0, 30):
+        traffic(case, rng, query, pool, 4, sizes=(1, 6))
+        case.result_cut()
+        case.delay(gap)
+        case.apb_reset()
+        case.delay(20)
+        case.result_cut(False)
+        case.wait_results()
+    case.check_counters()
+
+    # a query header and a load offered from the first cycles after preset_n
+    # rises; the header waits for the default configuration
+    for k in range(4):
+        case.apb_write(REG_CTRL, 0)
+        case.apb_reset()
+        case.delay(k)
+        case.ask(query, [scratch] + rng.sample(pool, 2))
+        case.load(scratch, offset(rng, query, (0.2,) * 4), now=True)
+        case.ask(query, [scratch] + rng.sample(pool, 2), after_load=True)
+        case.wait_results()
+        case.apb_reset()
+        case.delay(k)
+        case.load(scratch, offset(rng, query, (0.2,) * 4), now=True)
+        case.ask(query, [scratch] + rng.sample(pool, 2), after_load=True)
+        case.wait_results()
+    case.check_counters()
+
     # preset_n in each cycle of a configuration transfer
-    for k in range(0, 48, 2):
+    for k in range(48):
         case.apb_write(REG_CTRL, 0, wait=False)
         case.wait_apb()
         case.delay(k)
@@ -1086,6 +1199,19 @@ def reset_apb():
         case.ask(query, rng.sample(pool, 2))
         case.wait_results()
     case.check_counters()
+
+    # preset_n in each cycle of the configuration transfer and the first
+    # snapshots that start as a core reset ends
+    for k in range(48):
+        case.apb_write(REG_CTRL, 0)
+        case.core_reset()
+        case.delay(k)
+        case.apb_reset()
+        case.apb_read(REG_CTRL, 1)
+        case.ask(query, rng.sample(pool, 2))
+        case.wait_results()
+        if k % 6 == 5:
+            case.check_counters()
     case.write()
 
 
@@ -1117,6 +1243,21 @@ def reset_both():
         traffic(case, rng, query, pool + [scratch], 4)
         case.wait_results()
         case.check_counters()
+
+    # both resets at their minimum length in each cycle of the configuration
+    # transfer and the first snapshots that start as a core reset ends
+    for k in range(48):
+        case.apb_write(REG_CTRL, 0)
+        case.core_reset()
+        case.delay(k)
+        case.apb_reset(wait=False)
+        case.core_reset()
+        case.wait_apb()
+        case.apb_read(REG_CTRL, 1)
+        case.ask(query, rng.sample(pool, 2))
+        case.wait_results()
+        if k % 6 == 5:
+            case.check_counters()
     case.write()
 
 
@@ -1141,6 +1282,42 @@ def config():
         case.wait_results()
         case.apb_read(REG_CTRL, value)
         value ^= 1
+    case.check_counters()
+
+    # CTRL writes, single and back to back, and counter reads while results,
+    # error results and malformed loads keep the snapshots changing: CTRL
+    # reads back the last value at once,
+    # STATUS.READY is low in the access after a write and high again once the
+    # snapshot lag has passed, and every counter read lies within one
+    # snapshot lag of the bench's own count
+    spare = slots.take()
+    case.stall(10, 10, 30)
+    for round_ in range(12):
+        value = round_ % 2
+        if round_ % 4 == 3:
+            case.apb_write(REG_CTRL, 1 - value, wait=False)
+        case.apb_write(REG_CTRL, value, wait=False)
+        case.apb_read(REG_CTRL, value, wait=False)
+        case.ready_read(False, wait=False)
+        for address in (REG_RESULTS, REG_QUERY_ERRORS, REG_LOAD_ERRORS):
+            case.counter_read(address)
+        case.apb_read(REG_ID, ID, wait=False)
+        case.ready_read(True, wait=False)
+        for address in (REG_RESULTS, REG_QUERY_ERRORS, REG_RESULTS):
+            case.counter_read(address)
+        for _ in range(6):
+            if rng.random() < 0.3:
+                header = fm.query_packet(case.tag(), query, [], count=257 + rng.randrange(100))[0][0]
+                case.query([(header, True)])
+            else:
+                case.ask(query, rng.sample(pool, rng.randrange(1, 6)))
+        if round_ % 3 == 2:
+            beats = fm.load_packet(spare, offset(rng, query, (0.3,) * 4))[:5]
+            beats[-1] = (beats[-1][0], True)
+            case.load(spare, None, beats=beats)
+    case.wait_results()
+    case.wait_apb()
+    case.stall(0, 0, 0)
     case.check_counters()
     case.write()
 
@@ -1224,6 +1401,24 @@ def share_bound(count):
     return 8 * 16 * count + 2 * (17 + (count + 7) // 8) + SHARE_FIXED
 
 
+# A lane that waits for no other tile compares a candidate in 32 cycles, four
+# dimensions a cycle, because its ten-word response buffer covers the 9-cycle
+# read. With abandoning off, a query alone on its tile and its banks then takes
+# 32 cycles a candidate, with the same beats and allowance as above.
+def lane_bound(count):
+    return 32 * count + 2 * (17 + (count + 7) // 8) + SHARE_FIXED
+
+
+# An abandoned candidate stops reading. Its checkpoint compare comes about 16
+# cycles after its fourth word reached the lane, and the abort cancels its
+# unissued words two cycles later. Under contention of all eight tiles its
+# lane is granted one word in 8 cycles, so at most four more words are granted
+# in that time and four wait at the centre: it reads at most 12 of its 16 words.
+def abandon_bound(full, abandoned):
+    count = full + abandoned
+    return 8 * (16 * full + 12 * abandoned) + 2 * (17 + (count + 7) // 8) + SHARE_FIXED
+
+
 def contention():
     case = Case("contention", 91)
     rng = case.rng
@@ -1251,6 +1446,36 @@ def contention():
                 count = 2 if tile == short else 12
                 case.ask(query, [rng.choice(banks[bank]) for _ in range(count)], within=share_bound(count))
             case.wait_results()
+    case.check_counters()
+
+    # One reader a bank: eight queries at once, query j on bank j, each on
+    # its own tile, so every lane runs at its full rate.
+    for bank in range(8):
+        case.ask(query, [rng.choice(banks[bank]) for _ in range(64)], within=lane_bound(64))
+    case.wait_results()
+
+    # Abandoning under contention. Seven long queries keep one bank busy, and
+    # the eighth, sent last, has two near candidates and eight that are
+    # abandoned at 32 dimensions. A single query ahead of each round moves
+    # dispatch on by one tile, so the short query runs once on every tile.
+    near = []
+    far = []
+    items = []
+    for bank in range(8):
+        near.append([slots.take(bank) for _ in range(2)])
+        far.append([slots.take(bank) for _ in range(2)])
+        items += [(index, offset(rng, query, (0.1,) * 4)) for index in near[-1]]
+        items += [(index, offset(rng, query, (1.0, 0.1, 0.1, 0.1))) for index in far[-1]]
+    case.load_many(items)
+    case.apb_write(REG_CTRL, 1)
+    for round_ in range(8):
+        bank = (3 * round_ + 1) % 8
+        case.ask(query, [rng.choice(banks[bank])])
+        case.wait_results()
+        for _ in range(7):
+            case.ask(query, [rng.choice(banks[bank]) for _ in range(16)], within=share_bound(16))
+        case.ask(query, near[bank] + [rng.choice(far[bank]) for _ in range(8)], within=abandon_bound(2, 8))
+        case.wait_results()
     case.check_counters()
     case.write()
 
