@@ -9,7 +9,7 @@ import sys
 from openroad import Design, Tech
 
 SLVT_MAX = 35.0
-# the 3% static drop, shared between the levels
+# the 3% static drop on each rail, shared between the levels
 IR_SHARE = {"fme_tile": 1.0, "fme_top": 2.0}
 IR_TOTAL = 3.0
 # Cells are standard cells: macros, hardened tiles, fill, taps and decaps
@@ -132,12 +132,20 @@ def check_ir(tile_report, top_report):
             fail(f"{level} static drop {figure:.3f}%, its share is {IR_SHARE[level]:.1f}%")
     if None in figures.values():
         return
-    for net in sorted(set(per_net["fme_tile"]) & set(per_net["fme_top"])):
-        print(f"{net:<9} tile and top together {per_net['fme_tile'][net] + per_net['fme_top'][net]:.3f}%")
-    total = figures["fme_tile"] + figures["fme_top"]
-    print(f"{'sum':<9} {total:.3f}% of the supply, at most {IR_TOTAL:.1f}%")
-    if total > IR_TOTAL:
-        fail(f"tile and top drops add up to {total:.3f}%, at most {IR_TOTAL:.1f}%")
+
+    # The limit is per rail, so the levels' drops add on each supply net.
+    nets = set(per_net["fme_tile"]) | set(per_net["fme_top"])
+    if not nets:
+        fail("neither level gives a drop for any supply net")
+    for net in sorted(nets):
+        missing = [level for level in ("fme_tile", "fme_top") if net not in per_net[level]]
+        if missing:
+            fail(f"{net}: no drop at {', '.join(missing)}")
+            continue
+        total = per_net["fme_tile"][net] + per_net["fme_top"][net]
+        print(f"{net:<9} tile and top together {total:.3f}% of the supply, at most {IR_TOTAL:.1f}%")
+        if total > IR_TOTAL:
+            fail(f"{net}: tile and top drops add up to {total:.3f}%, at most {IR_TOTAL:.1f}%")
 
 
 def main():
