@@ -7,6 +7,7 @@
 # own nets follow under the instance's path.
 
 import argparse
+import os
 import sys
 
 # unit names, in femtofarads and ohms, as written out
@@ -253,6 +254,11 @@ def stitch(top, blocks, out):
                 sides.append((copy, inner))
         merged.append((net, sides))
 
+    # A named instance that no top net reaches is missing from the top.
+    missing = [instance for instance, copy in copies.items() if not copy.ports]
+    if missing:
+        raise SpefError(f"{top.path}: no net reaches {', '.join(missing)}")
+
     # A block port that the top leaves open keeps its net inside the instance.
     for copy in copies.values():
         for port, inner in copy.block.port_net.items():
@@ -329,6 +335,8 @@ def main():
             stitch(top, blocks, out)
     except (OSError, SpefError, ValueError) as error:
         print(f"flat_spef: {error}", file=sys.stderr)
+        if os.path.isfile(args.out):
+            os.remove(args.out)
         return 1
     return 0
 

@@ -1,13 +1,11 @@
 # Flat timing of fme_top with every fme_tile copy, one corner and mode a session
 #
-# Port budgets: a tile input's early and late arrival at its pin, less the
-# mean clock arrival at that tile's registers, must lie within input_ns
-# (early at least the first figure, late at most the second). An output's
-# equivalent output delay (the capture edge at that mean, less the
-# uncertainty, less the required time at the pin) must lie within output_ns,
-# hold against the first figure and setup against the second. These are the
-# windows that the tile's own constraints assume, since their -min is at most
-# the first figure and their -max at least the second.
+# For each tile pin we write the delays that its budget window bounds. An
+# input's late and early arrival at the pin, less the mean clock arrival at
+# that tile's registers, are its equivalent input delays. An output's are the
+# capture edge at that mean, less the uncertainty, less the required time at
+# the pin. scripts/flat_timing.py holds them against the windows of the
+# tile's sign-off configuration.
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
@@ -25,7 +23,14 @@ proc fail {message} {
 }
 
 proc ps {seconds} {
-  return [format %.1f [expr {$seconds * 1e12}]]
+  return [format %.2f [expr {$seconds * 1e12}]]
+}
+
+# tool output in the log, marked as ours
+proc show {text} {
+  foreach line [split [string trimright $text] "\n"] {
+    puts "flat:   $line"
+  }
 }
 
 sta::set_thread_count $::env(FLAT_THREADS)
@@ -53,7 +58,7 @@ sta::redirect_string_begin
 set refused [catch {link_design $::env(FLAT_TOP)} message]
 set link_log [sta::redirect_string_end]
 if {$refused} {
-  puts $link_log
+  show $link_log
   error "link: $message"
 }
 
@@ -66,8 +71,9 @@ foreach {all module} [regexp -all -inline {module (\S+) not found} $link_log] {
   }
 }
 set tiles [lsort -dictionary [lmap cell [get_cells -quiet -filter "ref_name == $block" *] {get_full_name $cell}]]
-if {![llength $tiles]} {
-  fail "link: no instance of $block"
+set named [lsort -dictionary $::env(FLAT_INSTANCES)]
+if {$tiles ne $named} {
+  error "link: the netlist holds [llength $tiles] copies of $block ($tiles), not the named $named"
 }
 puts "flat: [llength $tiles] copies of $block: $tiles"
 
@@ -76,7 +82,7 @@ sta::redirect_string_begin
 set refused [catch {read_spef $::env(FLAT_SPEF)} message]
 set spef_log [sta::redirect_string_end]
 if {$refused} {
-  puts $spef_log
+  show $spef_log
   error "parasitics: $message"
 }
 set warnings [regexp -all -line -inline {^Warning.*$} $spef_log]
@@ -138,8 +144,13 @@ puts "flat: parasitics read, $unloaded drivers without loads left unannotated"
 step "constraints, with the clock tree built"
 source flow/checks.tcl
 set ::clock_tree_built 1
+foreach {name value} $::env(FLAT_VARS) {
+  set ::$name $value
+}
 strict_sdc_names
-read_sdc $::env(FLAT_SDC)
+foreach sdc $::env(FLAT_SDC) {
+  read_sdc $sdc
+}
 relaxed_sdc_names
 set_propagated_clock [all_clocks]
 
@@ -157,7 +168,7 @@ sta::redirect_string_begin
 check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
 set found [string trim [sta::redirect_string_end]]
 if {$found ne ""} {
-  puts $found
+  show $found
   fail "constraints: check_setup is not clean"
 }
 
@@ -196,8 +207,7 @@ if {[llength $open]} {
 }
 puts "flat: [llength $open] unconstrained endpoints ($constant fed only by tie cells)"
 
-proc region {pin} {
-  set name [get_full_name $pin]
+proc region {name} {
   foreach tile $::tiles {
     if {[string first "$tile/" $name] == 0} {
       return $tile
@@ -211,14 +221,14 @@ set summary {}
 foreach side {max min} {
   set check [dict get {max setup min hold} $side]
   foreach class {all inside crossing top} {
-    dict set summary $check $class [dict create worst {} tns 0.0 count 0 start "" end ""]
+    dict set summary $check $class [dict create worst {} tns 0.0 count 0 start - end -]
   }
   set ends [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1]
   foreach end $ends {
     if {[$end is_unconstrained]} continue
     set slack [$end slack]
-    set start_region [region [[[$end path] start_path] pin]]
-    set end_region [region [$end pin]]
+    set start_region [region [get_full_name [[[$end path] start_path] pin]]]
+    set end_region [region [get_full_name [$end pin]]]
     if {$start_region eq "" && $end_region eq ""} {
       set class top
     } elseif {$start_region eq $end_region} {
@@ -250,18 +260,12 @@ foreach check {setup hold} {
   foreach class {all inside crossing top} {
     set entry [dict get $summary $check $class]
     if {[dict get $entry worst] eq ""} {
-      if {$class eq "all"} {
-        fail "timing: no $check path found"
-      }
       puts $report [format "%-6s %-9s %10s %12s %10s" $check $class - - 0]
       continue
     }
     puts $report [format "%-6s %-9s %10s %12s %10d  %s -> %s" $check $class \
       [ps [dict get $entry worst]] [ps [dict get $entry tns]] [dict get $entry count] \
       [dict get $entry start] [dict get $entry end]]
-    if {$class eq "all" && [dict get $entry worst] < 0} {
-      fail "timing: $check slack [ps [dict get $entry worst]] ps at [dict get $entry count] endpoints"
-    }
   }
 }
 
@@ -277,14 +281,8 @@ dict for {pin corners} [dict get $clocked $clock_name] {
 }
 set sums {}
 dict for {instance time} $latency {
-  set key top
-  foreach tile $tiles {
-    if {[string first "$tile/" $instance] == 0} {
-      set key $tile
-      break
-    }
-  }
-  dict lappend sums $key $time
+  set key [region $instance]
+  dict lappend sums [expr {$key eq "" ? "top" : $key}] $time
 }
 set means {}
 dict for {key times} $sums {
@@ -372,37 +370,38 @@ proc registers {pins way} {
   return [lsort -unique $names]
 }
 
-# Each window is the tightest of the budgets whose name matches the port.
-proc window {port kind} {
-  set low -1e30
-  set high 1e30
-  set matched 0
-  foreach budget $::env(FLAT_BUDGETS) {
-    lassign $budget pattern input output
-    set range [expr {$kind eq "input" ? $input : $output}]
-    if {![string match $pattern $port] || ![llength $range]} continue
-    set low [expr {max($low, [lindex $range 0] * 1e-9)}]
-    set high [expr {min($high, [lindex $range 1] * 1e-9)}]
-    set matched 1
+step "port delays and boundary skew, tile by tile"
+set figures [open $::env(FLAT_FIGURES).part w]
+puts $figures [join [list flat $mode $corner] \t]
+foreach check {setup hold} {
+  foreach class {all inside crossing top} {
+    set entry [dict get $summary $check $class]
+    set worst [dict get $entry worst]
+    if {$worst eq ""} {
+      set worst -
+    } else {
+      set worst [ps $worst]
+    }
+    puts $figures [join [list timing $check $class $worst \
+      [ps [dict get $entry tns]] [dict get $entry count] [dict get $entry start] [dict get $entry end]] \t]
   }
-  return [expr {$matched ? [list $low $high] : {}}]
 }
 
-step "port budgets and boundary skew, tile by tile"
-set skew_limit [expr {$::env(FLAT_SKEW_PS) * 1e-12}]
-set budget_rows {}
-set skew_rows {}
 foreach tile $tiles {
   if {![dict exists $means $tile]} continue
   set mean [dict get $means $tile]
-  set worst [dict create]
+  puts $figures [join [list instance $tile [ps $mean] [llength [dict get $sums $tile]]] \t]
   set pairs 0
   set skew_worst 0.0
-  set skew_pair "-"
-  set counted 0
-  set idle 0
-  set constant 0
+  set skew_pair {- -}
+  set counts {timed 0 constant 0 no_path 0 open 0 clock 0}
   foreach pin [get_pins $tile/*] {
+    set port [$pin port_name]
+    set kind [get_property $pin direction]
+    if {$kind ni {input output}} {
+      fail "ports: $tile/$port is $kind"
+      continue
+    }
     set inside {}
     set outside {}
     set connected [$pin connected_pin_iterator]
@@ -417,24 +416,20 @@ foreach tile $tiles {
     }
     $connected finish
     set first [lindex [concat $inside $outside] 0]
-    if {$first eq "" || [sta::is_clock $first]} continue
-    if {[sta::pin_sim_logic_value $first] in {0 1}} {
-      incr constant
-      continue
-    }
-
-    set port [$pin port_name]
-    set kind [get_property $pin direction]
-    set limits [window $port $kind]
-    if {![llength $limits]} {
-      fail "budgets: no budget for $kind $port"
-      continue
-    }
-    lassign $limits low high
-
-    # Setup is taken on the tile's side of the pin and hold on the top's, so
-    # the wire of the port net counts against both budgets.
-    if {$kind eq "input"} {
+    set status timed
+    set late -
+    set early -
+    set launch {}
+    set capture {}
+    if {$first eq ""} {
+      set status open
+    } elseif {[sta::is_clock $first]} {
+      set status clock
+    } elseif {[sta::pin_sim_logic_value $first] in {0 1}} {
+      set status constant
+    } elseif {$kind eq "input"} {
+      # The late arrival is taken on the tile's side of the pin and the early
+      # one on the top's, so the wire of the port net counts against both.
       set loads {}
       foreach other $inside {
         if {[$other is_load]} { lappend loads $other }
@@ -443,14 +438,13 @@ foreach tile $tiles {
       foreach other $outside {
         if {[$other is_driver] || [$other is_top_level_port]} { lappend drivers $other }
       }
-      set late [arrival $loads max]
-      set early [arrival $drivers min]
-      set margins {}
-      if {[llength $late]} {
-        lappend margins setup [expr {$high - ([tcl::mathfunc::max {*}$late] - $mean)}]
+      set times [arrival $loads max]
+      if {[llength $times]} {
+        set late [ps [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
       }
-      if {[llength $early]} {
-        lappend margins hold [expr {([tcl::mathfunc::min {*}$early] - $mean) - $low}]
+      set times [arrival $drivers min]
+      if {[llength $times]} {
+        set early [ps [expr {[tcl::mathfunc::min {*}$times] - $mean}]]
       }
       set launch [registers $drivers in]
       set capture [registers $loads out]
@@ -463,31 +457,22 @@ foreach tile $tiles {
       foreach other $outside {
         if {[$other is_load] || [$other is_top_level_port]} { lappend loads $other }
       }
-      set late [required $drivers max]
-      set early [required $loads min]
-      set margins {}
-      if {[llength $late]} {
-        set delay [expr {$period + $mean - [dict get $uncertainty setup] - [tcl::mathfunc::min {*}$late]}]
-        lappend margins setup [expr {$high - $delay}]
+      set times [required $drivers max]
+      if {[llength $times]} {
+        set late [ps [expr {$period + $mean - [dict get $uncertainty setup] - [tcl::mathfunc::min {*}$times]}]]
       }
-      if {[llength $early]} {
-        set delay [expr {$mean + [dict get $uncertainty hold] - [tcl::mathfunc::max {*}$early]}]
-        lappend margins hold [expr {$delay - $low}]
+      set times [required $loads min]
+      if {[llength $times]} {
+        set early [ps [expr {$mean + [dict get $uncertainty hold] - [tcl::mathfunc::max {*}$times]}]]
       }
       set launch [registers $drivers in]
       set capture [registers $loads out]
     }
-    if {![llength $margins]} {
-      incr idle
-      continue
+    if {$status eq "timed" && $late eq "-" && $early eq "-"} {
+      set status no_path
     }
-    incr counted
-    foreach {check margin} $margins {
-      set key "$kind $check"
-      if {![dict exists $worst $key] || $margin < [lindex [dict get $worst $key] 0]} {
-        dict set worst $key [list $margin $port]
-      }
-    }
+    dict incr counts $status
+    puts $figures [join [list port $tile $port $kind $status $late $early] \t]
 
     foreach from $launch {
       foreach to $capture {
@@ -495,46 +480,13 @@ foreach tile $tiles {
         set skew [expr {abs([dict get $latency $from] - [dict get $latency $to])}]
         if {$skew > $skew_worst} {
           set skew_worst $skew
-          set skew_pair "$from -> $to"
+          set skew_pair [list $from $to]
         }
       }
     }
   }
-
-  set overall {}
-  foreach key {"input setup" "input hold" "output setup" "output hold"} {
-    if {![dict exists $worst $key]} {
-      fail "budgets: $tile has no $key figure"
-      lappend budget_rows [list $tile $key - -]
-      continue
-    }
-    lassign [dict get $worst $key] margin port
-    lappend budget_rows [list $tile $key [ps $margin] $port]
-    lappend overall $margin
-    if {$margin < 0} {
-      fail "budgets: $tile $key misses by [ps [expr {-$margin}]] ps at $port"
-    }
-  }
-  dict set summary budget $tile [expr {[llength $overall] ? [tcl::mathfunc::min {*}$overall] : ""}]
-  dict set summary skew $tile $skew_worst
-  lappend skew_rows [list $tile [ps $skew_worst] $pairs $skew_pair]
-  puts "flat: $tile: $counted ports timed, $constant constant, $idle without paths"
-  if {!$pairs} {
-    fail "skew: $tile has no register pair across its boundary"
-  } elseif {$skew_worst > $skew_limit} {
-    fail "skew: $tile boundary skew [ps $skew_worst] ps over [ps $skew_limit] ps ($skew_pair)"
-  }
-}
-
-puts $report "\nPort budget margins (ps, negative is a miss)"
-puts $report [format "%-9s %-13s %9s  %s" tile check margin "worst port"]
-foreach row $budget_rows {
-  puts $report [format "%-9s %-13s %9s  %s" {*}$row]
-}
-puts $report "\nBoundary skew between launching and capturing registers (ps, limit $::env(FLAT_SKEW_PS))"
-puts $report [format "%-9s %9s %7s  %s" tile skew pairs "worst pair"]
-foreach row $skew_rows {
-  puts $report [format "%-9s %9s %7s  %s" {*}$row]
+  puts $figures [join [list skew $tile [ps $skew_worst] $pairs {*}$skew_pair] \t]
+  puts "flat: $tile: [join [lmap {key value} $counts {string cat "$value " [string map {_ " "} $key]}] {, }] ports"
 }
 
 step "worst paths"
@@ -543,28 +495,14 @@ close $report
 report_checks -path_delay max -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT)
 report_checks -path_delay min -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT)
 
-# figures for the summary
-set figures [open $::env(FLAT_FIGURES) w]
-foreach check {setup hold} {
-  foreach class {all inside crossing top} {
-    set entry [dict get $summary $check $class]
-    set worst [dict get $entry worst]
-    puts $figures "${check}_${class}_ps [expr {$worst eq "" ? "-" : [ps $worst]}]"
-    puts $figures "${check}_${class}_tns_ps [ps [dict get $entry tns]]"
-    puts $figures "${check}_${class}_violating [dict get $entry count]"
-  }
-}
-foreach tile $tiles {
-  foreach key {budget skew} {
-    set value [expr {[dict exists $summary $key $tile] ? [dict get $summary $key $tile] : ""}]
-    puts $figures "${key}_${tile}_ps [expr {$value eq "" ? "-" : [ps $value]}]"
-  }
-}
-puts $figures "failures [llength $failures]"
+# The figures get their end line last and their name only then, so a
+# session that stops early leaves none.
+puts $figures [join [list end [llength $failures]] \t]
 close $figures
+file rename -force $::env(FLAT_FIGURES).part $::env(FLAT_FIGURES)
 
 if {[llength $failures]} {
   puts "flat: $mode $corner FAIL, [llength $failures] problems"
   exit 1
 }
-puts "flat: $mode $corner PASS"
+puts "flat: $mode $corner figures written"
