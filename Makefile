@@ -193,6 +193,7 @@ CI_OUT := build/ci
 .PHONY: ci ci-top-function ci-tile-function ci-tile-flow ci-top-early
 include mk/verif.mk
 include mk/flat.mk
+include mk/handoff.mk
 include mk/checks.mk
 ci: ci-top-function ci-tile-function ci-tile-flow ci-top-early ci-coverage
 
@@ -212,7 +213,7 @@ ci-top-early: build/fme_top/1_synth.v
 # sign-off of every level from its final layout, then the own checks
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff signoff-tile signoff-top own-checks floorplan-final handoff
+.PHONY: signoff signoff-tile signoff-top own-checks floorplan-final
 signoff: signoff-tile signoff-top
 	$(MAKE) own-checks THRU_REPORT=$(SIGNOFF_OUT)/fme_top/report.json
 
@@ -229,10 +230,3 @@ signoff-tile: build/fme_tile/9_final.odb $(TILE_VIEWS)
 signoff-top: build/fme_top/9_final.odb signoff-tile
 	signoff run signoff/fme_top.toml --out $(SIGNOFF_OUT)/fme_top
 
-# hand-off views for chip integration
-HANDOFF := build/handoff
-handoff: build/fme_top/9_final.odb $(TILE_VIEWS)
-	@mkdir -p $(HANDOFF)/fme_tile $(HANDOFF)/fme_top
-	cp build/fme_tile/9_final.gds build/fme_tile/9_final.v build/fme_tile/9_final.spef $(TILE_VIEWS) $(HANDOFF)/fme_tile/
-	cp build/fme_top/9_final.gds build/fme_top/9_final.v build/fme_top/9_final.spef $(HANDOFF)/fme_top/
-	cp -r constraints $(HANDOFF)/
