@@ -218,7 +218,7 @@ signoff: signoff-tile signoff-top
 	$(MAKE) own-checks THRU_REPORT=$(SIGNOFF_OUT)/fme_top/report.json
 
 # the project's own scripts, on the final layouts and the sign-off reports
-own-checks: bank-latency xcheck floorplan-final scan-shift check-thru check-targets flat-timing
+own-checks: bank-latency xcheck floorplan-final scan-shift check-thru check-targets flat-timing clock-wires compare-views
 
 floorplan-final:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --level fme_tile --db build/fme_tile/9_final.odb
