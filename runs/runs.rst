@@ -139,9 +139,27 @@ once the run reaches clock tree synthesis and routing.
      - 0
      - 0 (sign-off drc passes)
      - 162,068 with tiles (72%), 9,651 delay cells at global route
+   * - fifth full pass (``runs/fifth_full_pass.rst``)
+     - fme_tile
+     - sign-off run, SIGNOFF PASS
+     - +285.2 (sign-off)
+     - 0
+     - +10.0 at FF (sign-off)
+     - 0
+     - 0 router violations, sign-off drc passes
+     - 19,278 die, 56.4% placed
+   * - fifth full pass (``runs/fifth_full_pass.rst``)
+     - fme_top
+     - sign-off run
+     - +0.1 after the ECO (flow), -77.2 before it
+     - 0
+     - +16.5 at global route, -13.1 after extraction, -6.4 after the ECO (flow, FF)
+     - 0
+     - 0 router violations
+     - 161,699 with tiles (72%), 9,448 delay cells at global route
 
 The records: ``sizing.rst``, ``first_placement.rst``, ``third_full_pass.rst``,
-``fourth_full_pass.rst``,
+``fourth_full_pass.rst``, ``fifth_full_pass.rst``,
 ``second_placement.rst``, ``first_full_pass.rst`` and
 ``second_full_pass.rst``.
 
