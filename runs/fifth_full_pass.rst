@@ -191,6 +191,12 @@ Own scripts
   func; 89 of 1,344 budget records; boundary skew 34 to 82 ps, from 58 to
   164 ps), clock-wire resistance (17 tile and 107 top nets over 1 kOhm).
 
+Not run on this pass's layouts: ``make compare-views`` and ``make
+handoff``. A first attempt at them also reran the tile's clock-tree stage,
+since its stamp had followed the new ``flow/cts.tcl``; it gave the same
+repair as before (1,231 hold endpoints, 2,288 hold buffers) and was stopped
+before global route.
+
 Not done in this pass: a delay-cell hold ECO with an incremental route, a
 fix for the spine regions, which global placement ignores, and the early
 timing views of the tile.
