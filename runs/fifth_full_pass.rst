@@ -191,8 +191,11 @@ Own scripts
   func; 89 of 1,344 budget records; boundary skew 34 to 82 ps, from 58 to
   164 ps), clock-wire resistance (17 tile and 107 top nets over 1 kOhm).
 
-Not run on this pass's layouts: ``make compare-views`` and ``make
-handoff``. A first attempt at them also reran the tile's clock-tree stage,
+The views against flat timing (``make compare-views``, u_tile_0 and
+u_tile_6) fail: the early clock-to-output reads up to 29.7 ps late at SS and
+16.8 ps at FF, and input hold up to 32.7 ps and 30.6 ps optimistic, against
+the tile's 10 ps hold margin. Not run on this pass's layouts: ``make
+handoff``. A first attempt at these also reran the tile's clock-tree stage,
 since its stamp had followed the new ``flow/cts.tcl``; it gave the same
 repair as before (1,231 hold endpoints, 2,288 hold buffers) and was stopped
 before global route.
