@@ -100,13 +100,22 @@ $$($(1)_BUILD)/8_route.odb: $$($(1)_BUILD)/stamps/route
 $$($(1)_BUILD)/stamps/eco: $$($(1)_BUILD)/8_route.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) $$($(1)_BLOCK_FAST_LIBS) flow/eco.tcl flow/extract.tcl FORCE
 	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_ECO_HOLD_MARGIN))
 $$($(1)_BUILD)/8_eco.odb: $$($(1)_BUILD)/stamps/eco
-	$$(call run,8_1_extract,$$(OPENROAD) flow/extract.tcl)
+	$$(call run,8_1_extract,env EXTRACT_INPUT=8_route $$(OPENROAD) flow/extract.tcl)
 	$$(call run,8_eco,env CORNERS="slow fast" $$(OPENROAD) flow/eco.tcl)
 
-$$($(1)_BUILD)/stamps/final: $$($(1)_BUILD)/8_eco.odb $$(LOAD_FILES) $$($(1)_SDC) flow/final.tcl flow/gds.sh flow/image.tcl $$($(1)_BLOCK_GDS) FORCE
-	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_MAX_ROUTING_LAYER) $$($(1)_IMAGE_RESOLUTION) $$($(1)_BANK_BUFFER))
+# Cell ECO (ECO_CELLS = 1): clock leaves, slew, setup swaps and hold delay
+# cells, planned from the extracted parasitics, then one incremental global
+# route and one detailed route (flow/eco_cells.tcl).
+$(1)_FINAL_INPUT := $$(if $$($(1)_ECO_CELLS),8_fix,8_eco)
+$$($(1)_BUILD)/stamps/fix: $$($(1)_BUILD)/8_eco.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) $$($(1)_BLOCK_FAST_LIBS) flow/eco_cells.tcl flow/eco_route.tcl FORCE
+	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_ECO_CLOCK_SLEW) $$($(1)_ECO_CLOCK_SLEW_PIN) $$($(1)_ECO_CLOCK_BUFFER) $$($(1)_ECO_CLOCK_BUFFER_SHIFT) $$($(1)_ECO_CLOCK_REACH) $$($(1)_ECO_SLEW_LIMIT) $$($(1)_ECO_SLEW_BUFFER) $$($(1)_ECO_SETUP_MARGIN) $$($(1)_ECO_CELL_HOLD_MARGIN) $$($(1)_HOLD_DELAY_CELLS) $$($(1)_ECO_NEIGHBOUR_UM) $$($(1)_ROUTING_ADJUSTMENT) $$($(1)_ROUTE_TOP_LAYER) $$($(1)_CLOCK_BOTTOM_LAYER) $$($(1)_DETAILED_ROUTE_ITERATIONS))
+$$($(1)_BUILD)/8_fix.odb: $$($(1)_BUILD)/stamps/fix
+	$$(call run,8_2_eco_cells,env CORNERS="slow fast" $$(OPENROAD) flow/eco_cells.tcl)
+
+$$($(1)_BUILD)/stamps/final: $$($(1)_BUILD)/$$($(1)_FINAL_INPUT).odb $$(LOAD_FILES) $$($(1)_SDC) flow/final.tcl flow/gds.sh flow/image.tcl $$($(1)_BLOCK_GDS) FORCE
+	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_MAX_ROUTING_LAYER) $$($(1)_IMAGE_RESOLUTION) $$($(1)_BANK_BUFFER) $$($(1)_FINAL_INPUT))
 $$($(1)_BUILD)/9_final.odb: $$($(1)_BUILD)/stamps/final
-	$$(call run,9_final,$$(OPENROAD) flow/final.tcl)
+	$$(call run,9_final,env FINAL_INPUT=$$($(1)_FINAL_INPUT) $$(OPENROAD) flow/final.tcl)
 	$$(call run,9_gds,flow/gds.sh)
 	$$(call run,9_image,env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=9_final IMAGE_NAME=final $$(OPENROAD) flow/image.tcl)
 
@@ -126,8 +135,9 @@ $(2)-cts: $$($(1)_BUILD)/6_cts.odb
 $(2)-grt: $$($(1)_BUILD)/7_grt.odb
 $(2)-route: $$($(1)_BUILD)/8_route.odb
 $(2)-eco: $$($(1)_BUILD)/8_eco.odb
+$(2)-fix: $$($(1)_BUILD)/8_fix.odb
 $(2)-final: $$($(1)_BUILD)/9_final.odb
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-gpl $(2)-place $(2)-check $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-final
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-gpl $(2)-place $(2)-check $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-fix $(2)-final
 
 build/$(1)/%: export DESIGN = $(1)
 build/$(1)/%: export BUILD_DIR = build/$(1)
@@ -139,7 +149,8 @@ endef
 
 # level settings, each copied under the level's prefix
 SETTINGS := VT_ORDER SYNTH_HIERARCHY IMAGE_RESOLUTION BLOCKS BLOCK_LIBS BLOCK_LEFS MACROS CORE_UTILIZATION ASPECT_RATIO PIN_LAYER SUPPLY_PIN_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SPINE_WIDTH TILE_CHANNEL NORTH_BAND \
-  CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS CTS_DELAY_BUFFER CTS_DELAY_STEP SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ALLOW_CONGESTION DETAILED_ROUTE_ITERATIONS BANK_BUFFER ROUTE_TOP_LAYER HOLD_BUFFER_PERCENT TRUNK_TAP_BUFFER TRUNK_STEP GRT_HOLD_REPAIR ECO_HOLD_MARGIN CLOCK_BOTTOM_LAYER MACRO_CLOCK_BUFFER GRT_HOLD_MARGIN GRT_HOLD_ROUNDS HOLD_DELAY_CELLS CTS_LATE_GATES CTS_GATE_SPAN
+  CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS CTS_DELAY_BUFFER CTS_DELAY_STEP SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ALLOW_CONGESTION DETAILED_ROUTE_ITERATIONS BANK_BUFFER ROUTE_TOP_LAYER HOLD_BUFFER_PERCENT TRUNK_TAP_BUFFER TRUNK_STEP GRT_HOLD_REPAIR ECO_HOLD_MARGIN CLOCK_BOTTOM_LAYER MACRO_CLOCK_BUFFER GRT_HOLD_MARGIN GRT_HOLD_ROUNDS HOLD_DELAY_CELLS CTS_LATE_GATES CTS_GATE_SPAN \
+  ECO_CELLS ECO_CLOCK_SLEW ECO_CLOCK_SLEW_PIN ECO_CLOCK_BUFFER ECO_CLOCK_BUFFER_SHIFT ECO_CLOCK_REACH ECO_SLEW_LIMIT ECO_SLEW_BUFFER ECO_SETUP_MARGIN ECO_CELL_HOLD_MARGIN ECO_NEIGHBOUR_UM
 $(foreach name,$(SETTINGS),$(eval $(name) :=))
 include flow/config/fme_tile.mk
 $(foreach name,$(SETTINGS),$(eval fme_tile_$(name) := $($(name))))

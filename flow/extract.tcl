@@ -4,7 +4,8 @@
 # database lost its patches, and sign-off's router check then found about
 # 8,000 minimum-area misses on M2 of the tile.
 source flow/load.tcl
-read_db $build/8_route.odb
+# EXTRACT_INPUT names the database: 8_route, or 8_fix1 of the cell ECO
+read_db $build/$::env(EXTRACT_INPUT).odb
 design_settings
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/8_route.spef
+write_spef $build/$::env(EXTRACT_INPUT).spef

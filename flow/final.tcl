@@ -1,6 +1,7 @@
 # Final database, netlist, DEF, parasitics and timing report
 source flow/load.tcl
-load_database $build/8_eco.odb 1
+# FINAL_INPUT: 8_eco (threshold swaps), or 8_fix where the level runs the cell ECO
+load_database $build/$::env(FINAL_INPUT).odb 1
 set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M2-$::env(ROUTE_TOP_LAYER)
 
 # The database and DEF are written before extraction, which drops the

@@ -74,3 +74,30 @@ ROUTE_TOP_LAYER := M7
 # The top's gated branches came out up to 240 ps later than its free
 # registers, and hold repair stopped at the default 20% buffer cap (RSZ-0060).
 HOLD_BUFFER_PERCENT := 60
+
+# cell ECO on the routed database (flow/eco_tree.tcl, flow/eco_hold.tcl)
+ECO_CELLS := 1
+# A clock buffer whose registers read over ECO_CLOCK_SLEW ps at the slow
+# corner and that stands over ECO_CLOCK_REACH um from their centre moves
+# there: the fifth pass had two leaf buffers 123 um from their registers.
+ECO_CLOCK_SLEW := 90
+ECO_CLOCK_REACH := 30
+# Signal pins over ECO_SLEW_LIMIT ps at the slow corner get a buffer beside
+# them, 30 ps under the library's 320 ps limit.
+ECO_SLEW_LIMIT := 290
+ECO_SLEW_BUFFER := BUFx6f_ASAP7_75t_L
+# The flow's session read a scan output at +0.1 ps that sign-off read at
+# -7.2 ps, so setup swaps and delay cells keep this margin.
+ECO_SETUP_MARGIN := 15
+# Hold of the flow's session equalled sign-off's at FF in the fifth pass
+# (-6.4 ps both); the margin covers the new cells' own wires.
+ECO_CELL_HOLD_MARGIN := 6
+# Nets of cells within this distance of a new or moved cell are routed again.
+ECO_NEIGHBOUR_UM := 1.5
+# Registers over ECO_CLOCK_SLEW_PIN ps at the slow corner (TT reads about
+# 0.83 of it; the limit is 60 ps at TT) get a clock buffer of their own.
+ECO_CLOCK_SLEW_PIN := 66
+ECO_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
+# A register that gets a clock buffer of its own is taken to move by up to
+# this much either way, for the hold needs at the endpoints it launches.
+ECO_CLOCK_BUFFER_SHIFT := 10
