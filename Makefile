@@ -110,7 +110,7 @@ $(1)_FINAL_INPUT := $$(if $$($(1)_ECO_CELLS),8_fix,8_eco)
 $$($(1)_BUILD)/stamps/fix: $$($(1)_BUILD)/8_eco.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) $$($(1)_BLOCK_FAST_LIBS) flow/eco_cells.tcl flow/eco_route.tcl FORCE
 	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_ECO_CLOCK_SLEW) $$($(1)_ECO_CLOCK_SLEW_PIN) $$($(1)_ECO_CLOCK_BUFFER) $$($(1)_ECO_CLOCK_BUFFER_SHIFT) $$($(1)_ECO_CLOCK_REACH) $$($(1)_ECO_SLEW_LIMIT) $$($(1)_ECO_SLEW_BUFFER) $$($(1)_ECO_SETUP_MARGIN) $$($(1)_ECO_CELL_HOLD_MARGIN) $$($(1)_HOLD_DELAY_CELLS) $$($(1)_ECO_NEIGHBOUR_UM) $$($(1)_ROUTING_ADJUSTMENT) $$($(1)_ROUTE_TOP_LAYER) $$($(1)_CLOCK_BOTTOM_LAYER) $$($(1)_DETAILED_ROUTE_ITERATIONS))
 $$($(1)_BUILD)/8_fix.odb: $$($(1)_BUILD)/stamps/fix
-	$$(call run,8_2_eco_cells,env CORNERS="slow fast" $$(OPENROAD) flow/eco_cells.tcl)
+	$$(call run,8_2_eco_cells,env CORNERS="slow fast" ECO_LOG=$$(@D)/logs/8_2_eco_cells.log $$(OPENROAD) flow/eco_cells.tcl)
 
 $$($(1)_BUILD)/stamps/final: $$($(1)_BUILD)/$$($(1)_FINAL_INPUT).odb $$(LOAD_FILES) $$($(1)_SDC) flow/final.tcl flow/gds.sh flow/image.tcl $$($(1)_BLOCK_GDS) FORCE
 	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_MAX_ROUTING_LAYER) $$($(1)_IMAGE_RESOLUTION) $$($(1)_BANK_BUFFER) $$($(1)_FINAL_INPUT))

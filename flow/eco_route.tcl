@@ -107,6 +107,11 @@ proc eco_destroy_wires {nets} {
 # Legalizes CELLS with every other cell locked, clears the wires of NETS and
 # of the nets near the cells, and routes again.
 proc eco_finish {cells nets label} {
+  # A new or moved cell keeps a site free on each side, so that it takes no
+  # access point from its neighbours' pins: the first run of this stage
+  # stopped in the router's third pass with DRT-1231 on a scan input beside
+  # the new cells.
+  set_placement_padding -instances $cells -left 1 -right 1
   eco_lock_others LOCKED $cells
   detailed_placement
   eco_lock_others PLACED
@@ -125,8 +130,32 @@ proc eco_finish {cells nets label} {
 
   global_route -end_incremental -congestion_report_file $::build/reports/${label}_congestion.rpt
   set reports $::build/reports
-  detailed_route -output_drc $reports/${label}_drc.rpt -or_seed 1 -verbose 1 \
-    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)
+  # DRT-1231 names a pin without an access point in the log (ECO_LOG): the
+  # wires of that cell's nets and of the nets beside it are cleared, and the
+  # router runs again, at most twice.
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/${label}_drc.rpt -or_seed 1 -verbose 1 \
+        -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)} message]} break
+    if {![string match *DRT-1231* $message] || $attempt >= 2} { error $message }
+    set log [open $::env(ECO_LOG)]
+    set names {}
+    foreach line [split [read $log] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $line -> name]} {
+        lappend names [string map {"\\" ""} $name]
+      }
+    }
+    close $log
+    set stuck {}
+    foreach name [lsort -unique $names] {
+      set inst [$::eco_block findInst $name]
+      if {$inst eq "NULL"} { set inst [$::eco_block findInst [string map {"[" "\\[" "]" "\\]"} $name]] }
+      if {$inst eq "NULL"} { error "eco: DRT-1231 names $name, which is no instance" }
+      lappend stuck $inst
+    }
+    if {![llength $stuck]} { error "eco: DRT-1231 without a pin in $::env(ECO_LOG)" }
+    set cleared [eco_destroy_wires [eco_nets_near $stuck 3]]
+    puts "eco: $label: DRT-1231 on [llength $stuck] cells; wires of $cleared nets beside them cleared, routing again"
+  }
 
   set fillers {}
   foreach vt $::env(VT_ORDER) {

@@ -147,11 +147,35 @@ set ::clock_tree_built 1
 foreach {name value} $::env(FLAT_VARS) {
   set ::$name $value
 }
+# The top's port budgets count from the register nearest the mean clock
+# arrival (the budget helper's at_mean_arrival). Its sign-off reads the tiles
+# as blocks, so that mean runs over the top's own registers; here every
+# tile's registers are in the netlist too. While the top's constraints are
+# read, the helper's register list leaves the tiles' registers out.
+rename ::sta::all_registers ::flat_all_registers
+proc ::sta::all_registers {args} {
+  set found [::flat_all_registers {*}$args]
+  set kept {}
+  foreach object $found {
+    set name [get_full_name $object]
+    set inside 0
+    foreach tile $::tiles {
+      if {[string first "$tile/" $name] == 0} { set inside 1; break }
+    }
+    if {!$inside} { lappend kept $object }
+  }
+  if {![llength $kept] && [llength $found]} {
+    error "flat: every register found lies in a tile"
+  }
+  return $kept
+}
 strict_sdc_names
 foreach sdc $::env(FLAT_SDC) {
   read_sdc $sdc
 }
 relaxed_sdc_names
+rename ::sta::all_registers {}
+rename ::flat_all_registers ::sta::all_registers
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
@@ -294,8 +318,7 @@ if {[dict exists $sums all]} {
 }
 
 # The top's own port budgets count from the register nearest the mean over
-# every register, the tiles' included, while its sign-off counts the top's
-# registers alone.
+# the top's registers, as in its sign-off (see the constraints step).
 puts $report "\nMean clock arrival of $clock_name at the registers (ps)"
 foreach key [concat all top $tiles] {
   if {![dict exists $means $key]} {
