@@ -101,16 +101,23 @@ $$($(1)_BUILD)/stamps/eco: $$($(1)_BUILD)/8_route.odb $$(LOAD_FILES) $$($(1)_SDC
 	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_ECO_HOLD_MARGIN))
 $$($(1)_BUILD)/8_eco.odb: $$($(1)_BUILD)/stamps/eco
 	$$(call run,8_1_extract,env EXTRACT_INPUT=8_route $$(OPENROAD) flow/extract.tcl)
-	$$(call run,8_eco,env CORNERS="slow fast" $$(OPENROAD) flow/eco.tcl)
+	$$(call run,8_eco,env CORNERS="slow fast" ECO_INPUT=8_route ECO_OUTPUT=8_eco $$(OPENROAD) flow/eco.tcl)
 
 # Cell ECO (ECO_CELLS = 1): clock leaves, slew, setup swaps and hold delay
 # cells, planned from the extracted parasitics, then one incremental global
 # route and one detailed route (flow/eco_cells.tcl).
-$(1)_FINAL_INPUT := $$(if $$($(1)_ECO_CELLS),8_fix,8_eco)
+$(1)_FINAL_INPUT := $$(if $$($(1)_ECO_CELLS),$$(if $$($(1)_ECO_FINAL_SWAPS),8_swap,8_fix),8_eco)
 $$($(1)_BUILD)/stamps/fix: $$($(1)_BUILD)/8_eco.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) $$($(1)_BLOCK_FAST_LIBS) flow/eco_cells.tcl flow/eco_route.tcl FORCE
 	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_ECO_CLOCK_SLEW) $$($(1)_ECO_CLOCK_SLEW_PIN) $$($(1)_ECO_CLOCK_BUFFER) $$($(1)_ECO_CLOCK_BUFFER_SHIFT) $$($(1)_ECO_CLOCK_REACH) $$($(1)_ECO_SLEW_LIMIT) $$($(1)_ECO_SLEW_BUFFER) $$($(1)_ECO_SETUP_MARGIN) $$($(1)_ECO_CELL_HOLD_MARGIN) $$($(1)_HOLD_DELAY_CELLS) $$($(1)_ECO_NEIGHBOUR_UM) $$($(1)_ROUTING_ADJUSTMENT) $$($(1)_ROUTE_TOP_LAYER) $$($(1)_CLOCK_BOTTOM_LAYER) $$($(1)_DETAILED_ROUTE_ITERATIONS))
 $$($(1)_BUILD)/8_fix.odb: $$($(1)_BUILD)/stamps/fix
 	$$(call run,8_2_eco_cells,env CORNERS="slow fast" ECO_LOG=$$(@D)/logs/8_2_eco_cells.log $$(OPENROAD) flow/eco_cells.tcl)
+
+# threshold swaps once more on the cell ECO's extraction (ECO_FINAL_SWAPS = 1)
+$$($(1)_BUILD)/stamps/swap: $$($(1)_BUILD)/8_fix.odb $$(LOAD_FILES) $$($(1)_SDC) $$($(1)_BLOCK_SLOW_LIBS) $$($(1)_BLOCK_FAST_LIBS) flow/eco.tcl flow/extract.tcl FORCE
+	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_ECO_HOLD_MARGIN))
+$$($(1)_BUILD)/8_swap.odb: $$($(1)_BUILD)/stamps/swap
+	$$(call run,8_3_extract,env EXTRACT_INPUT=8_fix $$(OPENROAD) flow/extract.tcl)
+	$$(call run,8_4_swap,env CORNERS="slow fast" ECO_INPUT=8_fix ECO_OUTPUT=8_swap $$(OPENROAD) flow/eco.tcl)
 
 $$($(1)_BUILD)/stamps/final: $$($(1)_BUILD)/$$($(1)_FINAL_INPUT).odb $$(LOAD_FILES) $$($(1)_SDC) flow/final.tcl flow/gds.sh flow/image.tcl $$($(1)_BLOCK_GDS) FORCE
 	$$(call stamp,$$(THREADS) $$($(1)_VT_ORDER) $$($(1)_MAX_ROUTING_LAYER) $$($(1)_IMAGE_RESOLUTION) $$($(1)_BANK_BUFFER) $$($(1)_FINAL_INPUT))
@@ -150,7 +157,7 @@ endef
 # level settings, each copied under the level's prefix
 SETTINGS := VT_ORDER SYNTH_HIERARCHY IMAGE_RESOLUTION BLOCKS BLOCK_LIBS BLOCK_LEFS MACROS CORE_UTILIZATION ASPECT_RATIO PIN_LAYER SUPPLY_PIN_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SPINE_WIDTH TILE_CHANNEL NORTH_BAND \
   CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS CTS_DELAY_BUFFER CTS_DELAY_STEP SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ALLOW_CONGESTION DETAILED_ROUTE_ITERATIONS BANK_BUFFER ROUTE_TOP_LAYER HOLD_BUFFER_PERCENT TRUNK_TAP_BUFFER TRUNK_STEP GRT_HOLD_REPAIR ECO_HOLD_MARGIN CLOCK_BOTTOM_LAYER MACRO_CLOCK_BUFFER GRT_HOLD_MARGIN GRT_HOLD_ROUNDS HOLD_DELAY_CELLS CTS_LATE_GATES CTS_GATE_SPAN \
-  ECO_CELLS ECO_CLOCK_SLEW ECO_CLOCK_SLEW_PIN ECO_CLOCK_BUFFER ECO_CLOCK_BUFFER_SHIFT ECO_CLOCK_REACH ECO_SLEW_LIMIT ECO_SLEW_BUFFER ECO_SETUP_MARGIN ECO_CELL_HOLD_MARGIN ECO_NEIGHBOUR_UM
+  ECO_CELLS ECO_FINAL_SWAPS ECO_CLOCK_SLEW ECO_CLOCK_SLEW_PIN ECO_CLOCK_BUFFER ECO_CLOCK_BUFFER_SHIFT ECO_CLOCK_REACH ECO_SLEW_LIMIT ECO_SLEW_BUFFER ECO_SETUP_MARGIN ECO_CELL_HOLD_MARGIN ECO_NEIGHBOUR_UM
 $(foreach name,$(SETTINGS),$(eval $(name) :=))
 include flow/config/fme_tile.mk
 $(foreach name,$(SETTINGS),$(eval fme_tile_$(name) := $($(name))))

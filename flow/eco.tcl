@@ -10,8 +10,11 @@
 # A first version repaired with new buffers and routed the changed nets
 # incrementally; the detailed router then reported over 500,000 violations
 # at 40% of its first pass on the tile, so this stage adds no cells.
+# ECO_INPUT names the routed database and its extraction, ECO_OUTPUT the
+# result: 8_route to 8_eco after routing, or 8_fix to 8_swap after the cell
+# ECO (flow/eco_cells.tcl).
 source flow/load.tcl
-load_database $build/8_route.odb 1
+load_database $build/$::env(ECO_INPUT).odb 1
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -89,7 +92,7 @@ proc swap_round {min_max margin step} {
 }
 
 set reports $build/reports
-read_both_corners $build/8_route.spef
+read_both_corners $build/$::env(ECO_INPUT).spef
 report_corners "before"
 
 # Drivers of nets over the slew or capacitance limit go to a faster flavour,
@@ -149,9 +152,9 @@ puts "eco: $total_drive drivers swapped faster for slew and capacitance, $total_
 puts "eco: [llength [limit_violators]] pins over a slew or capacitance limit remain"
 
 report_corners "after"
-sta::redirect_file_begin $reports/eco_timing.rpt
+sta::redirect_file_begin $reports/$::env(ECO_OUTPUT)_timing.rpt
 report_corners "after"
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
 sta::redirect_file_end
-write_db $build/8_eco.odb
+write_db $build/$::env(ECO_OUTPUT).odb

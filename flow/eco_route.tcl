@@ -111,7 +111,13 @@ proc eco_finish {cells nets label} {
   # access point from its neighbours' pins: the first run of this stage
   # stopped in the router's third pass with DRT-1231 on a scan input beside
   # the new cells.
-  set_placement_padding -instances $cells -left 1 -right 1
+  set padded {}
+  foreach inst $cells {
+    set found [get_cells -quiet [$inst getName]]
+    if {[llength $found] != 1} { error "eco: no single timing instance for [$inst getName]" }
+    lappend padded $found
+  }
+  set_placement_padding -instances $padded -left 1 -right 1
   eco_lock_others LOCKED $cells
   detailed_placement
   eco_lock_others PLACED
