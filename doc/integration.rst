@@ -1,17 +1,57 @@
 Integration notes
 =================
 
-Grus-FME is delivered as one hardened block, ``fme_top`` (329.562 x
-690.930 um), which holds eight copies of the hardened tile ``fme_tile``
-(122.688 x 157.680 um) in two columns around a north-south spine. The chip
+Grus-FME is delivered as one hardened block, ``fme_top`` (329.130 x
+689.850 um), which holds eight copies of the hardened tile ``fme_tile``
+(122.472 x 157.410 um) in two columns around a north-south spine. The chip
 places and times ``fme_top`` as a macro. The ports and their behaviour are in
-the interface specification, and the tile's port budgets in the tile port
-budget note.
+the *Grus-FME interface specification*, and the tile's port budgets in
+*Tile port budgets*.
 
-The design is not signed off. Figures below come from the fourth full pass
-unless a row says otherwise: its layouts, its sign-off runs and its flat
-timing run. Places for figures of the final run are marked *final run* and
-are filled in when that run has been signed off.
+Figures below come from the fifth full pass: its layouts, the ``signoff run
+--record`` of each level, its flat timing run, ``make compare-views`` and
+``make handoff`` on its layouts. Sizes are those of the handed-off LEF.
+
+Status
+------
+
+The design is not signed off. The tile passes (``SIGNOFF PASS``, 28
+checks). The top ends ``SIGNOFF OPEN``: 26 checks pass, and slack, clocks
+and electrical fail. Three of the project's own checks fail as well. Each
+miss stands in ``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - Fifth pass
+   * - top, slack
+     - Hold -6.4 ps at FF on 58 endpoints and -0.8 ps at TT on 3. All but
+       one are on the write bus from ``u_north/u_wr_driver`` into
+       ``u_row_0``. The other is a scan link inside ``u_north`` at FF
+       (-0.8 ps). Setup
+       -7.2 ps at SS on one output, ``u_tile_4/scan_out[7]`` to
+       ``scan_out[39]`` in func mode, whose 100 ps budget is meant for
+       shift. Every register path meets setup.
+   * - top, clocks
+     - Clock slew 228.2 ps at TT against 60 ps on 20 of 7,540 pins, all
+       under the twin clock gates of ``u_row_2``'s result buffer. Port skew
+       passes (62.3 ps against 62.5 ps).
+   * - top, electrical
+     - Two pins over the 320 ps slew limit at every corner (323.7 ps at SS),
+       the SE pins of those twin clock gates.
+   * - flat timing
+     - Hold -6.4 ps at FF (the same 58 endpoints), setup -23.8 ps at SS in
+       func on the link from ``u_tile_4`` to ``scan_out[39]``, 89 of 1,344
+       tile port budget records miss, boundary skew 34 to 82 ps against
+       30 ps.
+   * - views against flat timing
+     - The tile's early arcs are optimistic by more than its 10 ps hold
+       margin (see below).
+   * - clock wire resistance
+     - 17 tile and 107 top clock nets over 1 kOhm from driver to farthest
+       load.
 
 Views
 -----
@@ -21,7 +61,10 @@ level, and writes ``build/handoff/manifest.json``. The manifest gives each
 file's sha256, the command and run that made it, and whether a figure in it
 rests on the typical-only SRAM views. It fails when a file differs from its
 source, when a sign-off run judged another layout than the one handed off,
-or when a file is missing or unaccounted for.
+or when a file is missing or unaccounted for. On the fifth pass it ended
+``HANDOFF MANIFEST PASS`` with no problem listed, for the run it names
+``fifth full pass``, and it records the tile's sign-off as ``PASS`` and the
+top's as ``OPEN``.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +83,7 @@ or when a file is missing or unaccounted for.
      - ``write_abstract_lef -bloat_occupied_layers`` (tile:
        ``flow/abstract.tcl``, top: ``flow/top_abstract.tcl``)
      - Every occupied layer is one obstruction over the whole block, M1 to
-       M9 at the top.
+       M6 in the tile and M1 to M9 at the top.
    * - ``LEVEL_CORNER.lib`` (slow, typical, fast)
      - ``write_timing_model``, one corner a session, from an SDC without a
        driving cell or derate
@@ -67,22 +110,19 @@ or when a file is missing or unaccounted for.
        the mean clock arrival at both corners.
 
 No port of either level reaches an SRAM or register file without a register
-between (``scripts/sram_reach.tcl``, 6 macros in the tile and 48 in the
-whole design). So no arc of the timing views passes through the SRAMs'
-typical-only views, and the manifest marks no file as an estimate on that
-count. The SRAMs do set internal paths, which the tile's and the top's
-sign-off time with 10% derates.
-
-Read into a fresh OpenSTA session with the handed-off netlist and slow SPEF,
-the func SDCs give the sign-off figures at SS: tile setup +176.7 ps and hold
-+26.8 ps, top setup +13.3 ps and hold -28.2 ps.
+between (``scripts/sram_reach.tcl`` on the fifth pass: 6 macros in the tile
+and 48 in the whole design, 0 ports reach one). So no arc of the timing
+views passes through the SRAMs' typical-only views, and the manifest marks
+no file as an estimate on that count. The SRAMs do set internal paths, which
+the tile's and the top's sign-off time with 10% derates.
 
 Pins
 ----
 
 Signal pins of the top are on M5 at the north and south edges, spread evenly
-over the tracks of each span, bit 0 of each bus at its west end. The supply
-pins are the M9 straps of ``VDD`` and ``VSS`` over the whole die.
+over the tracks of each span, bit 0 of each bus at its west end. The spans
+below give the first and last pin centre. The supply pins are the M9 straps
+of ``VDD`` and ``VSS`` over the whole die.
 
 .. list-table::
    :header-rows: 1
@@ -92,41 +132,40 @@ pins are the M9 straps of ``VDD`` and ``VSS`` over the whole die.
      - Span (um from west)
      - Ports, west to east
    * - north
-     - 2.3 to 128.5
+     - 2.3 to 128.3
      - query stream (``qry_tvalid``, ``qry_tready``, ``qry_tlast``,
        ``qry_tdata``), load stream (``ld_*`` in the same order)
    * - north
-     - 129.9 to 199.6
+     - 129.7 to 199.5
      - ``thru_in_valid``, ``thru_in_data[142:0]``, ``clk``, ``rst_n``,
        ``thru_in_data[287:143]``, over the spine
    * - north
-     - 201.2 to 327.1
+     - 201.0 to 326.7
      - result stream (``res_tvalid``, ``res_tready``, ``res_tlast``,
        ``res_tdata``), ``pclk``, ``preset_n``, APB (``apb_psel``,
        ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``,
        ``apb_prdata``, ``apb_pready``, ``apb_pslverr``)
    * - south
-     - 2.8 to 127.9
+     - 2.8 to 127.7
      - ``test_mode``, ``scan_en``, ``scan_in[73:0]``
    * - south
-     - 129.9 to 199.6
+     - 129.7 to 199.5
      - ``thru_out_valid``, ``thru_out_data``, over the spine
    * - south
-     - 201.6 to 326.7
+     - 201.4 to 326.3
      - ``scan_out[73:0]``
 
-Inside the top, each tile has its signal pins on M4 along the edge that faces
-the spine (east for ``u_tile_0`` to ``u_tile_3``, west for the mirrored
-``u_tile_4`` to ``u_tile_7``) and its supply pins on M6. From north to
-south, bit 0 of each bus first: results (``rs_credit``, ``rs_valid``,
-``rs_last``, ``rs_data``), crossbar responses (``xi_rsp_valid``,
-``xi_rsp_lane``, ``xi_rsp_data``), ``clk``, ``rst_n``, ``test_mode``,
-``scan_en``, ``scan_in``, ``scan_out``, crossbar target (``xt_req_valid``,
-``xt_req_addr``, ``xt_rsp_data``), write bus (``wr_valid``, ``wr_kind``,
-``wr_addr``, ``wr_data``, ``wr_credit``) and crossbar requests
-(``xi_req_valid``, ``xi_req_lane``, ``xi_req_bank``, ``xi_req_addr``,
-``xi_credit``). The fourth pass's tile still had ``xt_hold`` between
-``xt_rsp_data`` and ``xt_req_addr``; the current RTL has no such port.
+Inside the top, each tile has its 515 signal pins on M4 along the edge that
+faces the spine (east for ``u_tile_0`` to ``u_tile_3``, west for the mirrored
+``u_tile_4`` to ``u_tile_7``), from 2.2 to 155.2 um above the tile's south
+edge, and its supply pins on M6. From north to south, bit 0 of each bus
+first: results (``rs_credit``, ``rs_valid``, ``rs_last``, ``rs_data``),
+crossbar responses (``xi_rsp_valid``, ``xi_rsp_lane``, ``xi_rsp_data``),
+``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+crossbar target (``xt_req_valid``, ``xt_req_addr``, ``xt_rsp_data``), write
+bus (``wr_valid``, ``wr_kind``, ``wr_addr``, ``wr_data``, ``wr_credit``)
+and crossbar requests (``xi_req_valid``, ``xi_req_lane``, ``xi_req_bank``,
+``xi_req_addr``, ``xi_credit``).
 
 Clocks
 ------
@@ -143,9 +182,10 @@ The top runs its own trunk down the spine from ``clk``. Each tile's ``clk``
 pin is fed earlier than the spine registers that face it by the tile's
 insertion delay, so the tile's boundary registers and those spine registers
 are clocked together. The chip in turn must treat ``fme_top`` as a clock
-sink with the top's insertion delay: the top's port budgets count from the
-mean clock arrival at its registers, so the chip's registers that talk to
-the top should be clocked at that mean.
+sink with the top's insertion delay. The top's port budgets count from the
+mean clock arrival at its own registers, so the chip's registers that talk
+to the top should be clocked at that mean, which is the latency the top
+expects at its ``clk`` port.
 
 .. list-table::
    :header-rows: 1
@@ -154,27 +194,44 @@ the top should be clocked at that mean.
      - SS
      - TT
      - FF
-     - Final run
-   * - tile, mean late arrival at its 489 boundary registers
-     - 252.6
-     - 199.5
-     - 169.5
-     - *final run*
-   * - top, mean late arrival at its own 7,404 registers on ``clk``
-     - 599.0
-     - 461.4
-     - 383.1
-     - *final run*
-   * - whole design, mean arrival at all 46,220 registers in flat timing
-     - 668.7
-     -
-     - 421.1
-     - *final run*
+   * - tile, mean late arrival at its 488 boundary registers (its
+       ``.latency`` views)
+     - 233.5
+     - 178.2
+     - 146.4
+   * - tile, sign-off's mean arrival at its registers, midway between early
+       and late
+     - 275.1
+     - 200.9
+     - 159.4
+   * - top, mean late arrival at its own 7,396 registers on ``clk`` (its
+       ``.latency`` views)
+     - 569.8
+     - 433.8
+     - 357.2
+   * - top, sign-off's mean arrival at the same registers, midway between
+       early and late
+     - 589.2
+     - 446.0
+     - 365.1
+   * - whole design, mean arrival at all 46,180 registers in flat timing
+     - 610.2
+     - not run
+     - 375.5
 
-The top's sign-off gives 617.9 ps for its own registers at SS
-(``clock_latency_ns``, midway between early and late arrival). Its clock
-tree is not closed: the port skew at SS is 88.6 ps against 62.5 ps, and the
-clock slew at TT is 237.9 ps on 111 pins against 60 ps.
+The ``.latency`` files go with the ``.lib`` views, since both come from the
+same session without derates. Sign-off counts the top's port budgets from
+the register nearest that mean (``u_north/u_dispatch/state[4]``,
+589.2 ps at SS). The 19.4 ps between the two top figures at SS was not
+traced on this pass.
+
+The top's clock tree is not closed. Its port skew passes at every corner
+(62.3 ps at SS against 62.5 ps), but the clock slew at TT is 228.2 ps on 20
+pins against 60 ps. At the clock-tree stage the tiles' boundary registers
+stood within -14.0 to +7.2 ps of the spine registers facing them (slow
+corner, placement parasitics). After routing, flat timing measures 34 to
+82 ps of boundary skew against the 30 ps that the tile budgets rest on, so
+the alignment described above does not hold yet.
 
 Resets
 ------
@@ -194,7 +251,8 @@ every clock gate is forced on and the reset synchronizers are bypassed by the
 pins. ``scan_in`` and ``scan_out`` carry 74 chains of at most 1,000 flops,
 each of one clock: bits 0 to 63 the tiles' chains (tile ``t`` chain ``m`` at
 bit ``8t+m``), 64 to 72 the top's core-clock chains and 73 its APB-clock
-chain. The scan shift simulation of the fourth pass passes all 74 chains.
+chain. The scan shift simulation of the fifth pass passes all 74 chains of
+the top and the 8 chains of the tile.
 
 Power
 -----
@@ -204,54 +262,39 @@ bump a rail every 50 um in both axes, centred in the die, with the ``VSS``
 bumps half a pitch north of the ``VDD`` bumps and 3.2 um west, the step
 between the two nets' straps. Each bump's 16 um pad feeds the M9 straps of
 its net that lie wholly under it, at four points each, which gives both rails
-91 bumps and 468 feed points (``scripts/bump_sources.py``). A chip whose bumps
-sit otherwise must rerun the drop.
+91 bumps and 468 feed points (``scripts/bump_sources.py``). The fifth pass
+is the first full run with this plan. A chip whose bumps sit otherwise must
+rerun the drop.
 
-The 3% static drop of each rail is shared, 1% within a tile and 2% at the
+The 3% static drop of each rail is split, 1% within a tile and 2% at the
 top, because the two drops add at a tile's cells. The top's analysis holds
 each tile as its abstract, so its figure is the drop on the top's own grid at
 the tiles' supply pins, and the tile's own drop is added to it. The SRAM
 power figures behind the drop (4 mW for a 256x128, 1.2 mW for a 256x32,
-1.5 mW for a 64x64) are estimates.
-
-The fourth pass was signed off with an earlier plan that gave ``VSS`` 84
-bumps against 98 for ``VDD``. The plan above, checked on the same database,
-gives the figures of the fourth column, which the next full run is to
-confirm.
+1.5 mW for a 64x64) are estimates, so the drops are estimates too.
 
 .. list-table::
    :header-rows: 1
 
-   * - Static drop
+   * - Static drop, fifth pass
      - Share
-     - Fourth pass, earlier plan
-     - Fourth pass, present plan
-     - Final run
-   * - tile
+     - ``VDD``
+     - ``VSS``
+   * - tile (worst at lane 0's query register file)
      - 1%
      - 0.899%
-     - 0.899%
-     - *final run*
-   * - top, ``VDD``
+     - 0.847%
+   * - top (worst at ``u_tile_4`` for ``VDD``, ``u_tile_3`` for ``VSS``)
      - 2%
-     - 1.43%
-     - 1.64%
-     - *final run*
-   * - top, ``VSS``
-     - 2%
-     - 2.12% (misses)
-     - 1.61%
-     - *final run*
-   * - tile and top, ``VDD``
+     - 1.818%
+     - 1.578%
+   * - tile and top
      - 3%
-     - 2.33%
-     - 2.54%
-     - *final run*
-   * - tile and top, ``VSS``
-     - 3%
-     - 2.97%
-     - 2.46%
-     - *final run*
+     - 2.717%
+     - 2.425%
+
+Sign-off puts the design's power at 361.9 mW at TT on the bench's sustained
+workload, with each tile counted at the 43.0 mW of its own run.
 
 Through-bus
 -----------
@@ -260,11 +303,11 @@ The image signal processor's 288-bit stream passes from ``thru_in_*`` at the
 north edge to ``thru_out_*`` at the south through exactly three ``clk`` flop
 stages. Its ports are budgeted 560 ps of input delay and 690 ps of output
 delay (0 ps at least), against the mean clock arrival at the top's
-registers. The table gives the worst slack over the 289 bits of each side in
-func mode, in ps, timed two ways on the fourth pass: with the budgets counted
-from the top's own registers, as the top's sign-off and the handed-off SDC
-count them (the tiles by their views), and in flat timing, which counts them
-from every register, the tiles' included.
+registers. The table gives the worst slack over each side in func mode, in
+ps, timed two ways on the fifth pass. The first is the top's sign-off, which
+counts the budgets from the top's own registers as the handed-off SDC does
+(the tiles by their views). The second is flat timing, which counted them
+from the mean over every register, the tiles' included.
 
 .. list-table::
    :header-rows: 1
@@ -272,31 +315,31 @@ from every register, the tiles' included.
    * - Check
      - Top's registers, SS / FF
      - Flat, SS / FF
-     - Final run
    * - ``thru_in_*`` setup
-     - 38.1 / 281.7
-     - -13.5 / 249.5
-     - *final run*
+     - 19.0 / 220.2
+     - -2.7 / 210.9
    * - ``thru_in_*`` hold
-     - 55.2 / 27.4
-     - 105.5 / 55.8
-     - *final run*
+     - 115.0 / 60.7
+     - not measured
    * - ``thru_out_*`` setup
-     - 199.2 / 330.3
-     - 250.9 / 362.5
-     - *final run*
+     - 221.4 / 290.6
+     - not measured
    * - ``thru_out_*`` hold
-     - 49.7 / 26.3
-     - -0.6 / -2.2
-     - *final run*
+     - 44.5 / 30.6
+     - not measured
 
-The worst setup path runs from ``thru_in_valid`` to the enable of the first
-stage's clock gate, and the worst output hold path ends at
-``thru_out_data[109]``. Flat timing's reference register is clocked at
-713.5 ps at SS, where the top's registers average 617.9 ps, and the clock
-gate, clocked at 450.4 ps with 92.7 ps of setup, then misses by 13.5 ps. The
-chip should time these ports against the top's own registers, as the
-handed-off SDC does.
+The worst setup path runs from ``thru_in_data[10]`` into the first stage
+(``u_thru_1``) at SS, and the worst output hold path ends at
+``thru_out_data[176]``. Flat timing counted the top's budgets from the
+register nearest the mean over all 46,180 registers (610.2 ps at SS), where
+the top's own registers average 589.2 ps. The input budget therefore starts
+about 21 ps later, and ``thru_in`` setup drops by 21.7 ps to -2.7 ps (14
+endpoints of the top's own paths miss). The flat run reports only the worst
+path of each kind, so the other three rows have no flat figure on this pass.
+The flat timing script has since been changed to count from the top's own
+registers, as sign-off does. Run again on the same layouts, it no longer
+reports ``thru_in`` setup among its misses. The chip should time
+these ports against the top's own registers, as the handed-off SDC does.
 
 Port budgets
 ------------
@@ -305,77 +348,134 @@ The top's ports carry the specification's budgets, against the mean clock
 arrival at its registers: query and load inputs 500 ps, result outputs
 600 ps, APB inputs and outputs 4.5 ns on ``pclk``, and the through-bus as
 above. The minimum delays are 0 ps. The scan ports take the stream budgets in
-scan shift and 100 ps in func mode, where they carry no traffic. The tile's
-budgets, and how they fare in each of the eight placements, are in the tile
-port budget note.
+scan shift and 100 ps in func mode, where they carry no traffic. The worst
+slack of each interface in the top's sign-off, func mode, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input setup, SS / FF
+     - Input hold, SS / FF
+     - Output setup, SS / FF
+     - Output hold, SS / FF
+   * - query stream
+     - 133.6 / 418.3
+     - 85.3 / 21.1
+     - 398.5 / 482.4
+     - 164.8 / 101.4
+   * - load stream
+     - 184.0 / 447.2
+     - 86.1 / 17.2
+     - 412.1 / 498.9
+     - 151.4 / 86.1
+   * - result stream
+     - 69.2 / 403.8
+     - 117.4 / 25.6
+     - 362.1 / 481.7
+     - 117.5 / 64.1
+   * - APB (``pclk``)
+     - 4,992.0 / 5,229.5
+     - 71.2 / 24.9
+     - 5,224.5 / 5,340.9
+     - 125.3 / 61.1
+   * - scan (100 ps in func mode)
+     - 32.8 / 384.2
+     - 88.9 / 39.6
+     - -7.2 / 442.3
+     - 319.2 / 185.5
+
+The one miss is ``scan_out[39]``, fed by ``u_tile_4/scan_out[7]``. In scan
+shift the same ports keep 4,822.7 ps (inputs) and 4,610.2 ps (outputs) of
+setup at SS. ``rst_n`` and ``preset_n`` are bounded by their maximum delay
+alone and keep 885.0 ps and 1,186.8 ps at SS.
+
+The tile's budgets, and how they fare in each of the eight placements, are
+in *Tile port budgets*, section Measured in the eight placements. On the
+fifth pass 89 of the 1,344 records judged there miss. 43 are scan links,
+which cross the die (up to 829.0 ps in shift at SS), 4 are the setup of
+``xi_req_valid`` (up to 171.7 ps) and 42 are hold windows of the write bus,
+result and crossbar ports (up to 27.5 ps).
 
 The tile's view against flat timing
 -----------------------------------
 
 The top is signed off with each tile by its timing view, so ``make
 compare-views`` times the top both ways and compares them at every tile pin
-of the best and the worst placement (by the flat run's budget margins). It
-fails where the view is more optimistic about hold than the tile's 10 ps
-hold margin covers. On the fourth pass it fails:
+of the best and the worst placement by the flat run's budget margins
+(``u_tile_6`` at -24.4 ps and ``u_tile_0`` at -428.5 ps). It fails where the
+view is more optimistic about hold than the tile's 10 ps hold margin covers.
+On the fifth pass it fails on all eight hold-side rows, so this is an open
+failure of the hand-off, not a caveat. The figures are the worst optimism of
+the view over the tile's pins, in ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 24 19 19 38
 
    * - Arc of the view
-     - Worst optimism, ps (SS / FF)
-     - Cause, as far as it was traced
-   * - setup
-     - 190.6 / 123.6
-     - Traced on ``u_tile_0/xt_req_valid``: a 674 ps slew at the pin slows
-       the tile's first cell to 129.5 ps. The view's scalar arc was written
-       with a sharp edge at the pin.
+     - ``u_tile_0``, SS / FF
+     - ``u_tile_6``, SS / FF
+     - Judged
    * - hold
-     - 18.7 / 24.7
-     - Not traced path by path. The view's check arcs hold the tile's clock
-       latency without the 5% derate that flat timing applies to it.
-   * - clock to output, late
-     - 22.0 / 33.8
-     - Not traced.
+     - 24.2 / 25.1 (``xi_rsp_data[13]``)
+     - 32.7 / 30.6 (``xi_rsp_valid``)
+     - fails at every corner and placement, against 10 ps
    * - clock to output, early
-     - 33.7 / 17.5
-     - ``write_timing_model`` writes the late arrival into the early arc as
-       well, so the early arrival at the tile's outputs is overstated.
+     - 29.7 / 16.8 (``xi_req_valid``)
+     - 26.5 (``xi_req_valid``) / 12.1 (``xi_req_addr[2]``)
+     - fails at every corner and placement, against 10 ps
+   * - setup
+     - 65.0 (``xi_rsp_data[119]``) / 41.4 (``xi_rsp_data[127]``)
+     - 68.0 / 40.8 (``wr_data[69]``)
+     - not judged
+   * - clock to output, late
+     - 16.1 / 21.8 (``rs_data[27]``)
+     - 8.7 / 14.0 (``scan_out[4]``)
+     - not judged
 
-The chip need not time inside ``fme_top``, but any flow that times the top
-against the tile views should add these figures to its hold margin at the
-tile pins, or time the top flat as ``make flat-timing`` does.
+Two causes are known. ``write_timing_model`` fills each arc with the late
+arrival, so the early clock-to-output reads late (the cells' pin-capacitance
+ranges alone give up to 18 ps of early-late spread at FF). The top also
+derates its own delay arcs but not the views' check arcs. The setup and late
+clock-to-output optimism was not traced on this pass. On the fourth pass an
+early view per corner, read with ``read_liberty -min`` on a scratch copy,
+brought 7 of the 8 failing rows within the margin. Sign-off's settings have
+no key for a block's early library, so it is not in the flow.
+
+Flat timing, which does not use the views, finds every hold path across a
+tile boundary positive (worst 16.4 ps at FF, ``u_tile_2/xt_rsp_data[71]``
+into the crossbar). The chip need not time inside ``fme_top``, but any flow
+that times the top against the tile views should add the figures above to
+its hold margin at the tile pins, or time the top flat as ``make
+flat-timing`` does.
 
 Size
 ----
 
 The tiles were built with one lane each (``LANES`` = 1), which the
-architecture allows, against the two of the first estimate.
+architecture allows, against the two of the first estimate. Cell counts are
+sign-off's, and "without buffers" leaves out buffers and tie cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Estimate
-     - Fourth pass (sign-off)
-     - Final run
+     - Fifth pass
    * - SRAMs and register files
      - 7 a tile, 56 in all
      - 6 a tile (four 256x128 bank SRAMs, one 256x32 queue, one 64x64
-       query register file), 48 in all
-     - *final run*
+       query register file), none in the spine, 48 in all
    * - tile cells
      - about 23,000
-     - 27,940 at synthesis, 32,010 placed
-     - *final run*
+     - 27,549 at synthesis, 25,390 without buffers, 31,016 placed
    * - top cells of its own
      - about 16,000
-     - 28,140 at synthesis, 51,726 placed
-     - *final run*
+     - 28,145 at synthesis, 25,166 without buffers, 52,529 placed
    * - cells in all
      - about 200,000
-     - 231,179
-     - *final run*
+     - 228,286 without buffers (25,166 + 8 x 25,390)
 
 What was not checked
 --------------------
@@ -383,11 +483,18 @@ What was not checked
 - The views were not read by a chip-level flow. The LEF abstracts were not
   routed against, and the GDS was checked only by sign-off at each level and
   by the merge check above.
+- The handed-off SDCs were not read back into a fresh session with the
+  handed-off netlists and SPEF on this pass, so there is no figure showing
+  that they reproduce sign-off's slack.
 - The top's timing view was not compared with flat timing, only the tile's.
   Nor were the typical views, since flat timing runs at SS and FF only.
 - The timing views are written in func mode. Scan shift at 10 ns was timed
   by sign-off and flat timing, not through the views.
-- The handed-off SDCs were read back in func mode only.
+- Flat timing gave no through-bus figure apart from ``thru_in`` setup, and
+  it counted the top's port budgets from all registers rather than the top's
+  own.
 - No IR drop was run with the chip's own bumps, and none dynamically.
 - The SRAM cells are empty in the GDS, and their timing and power come from
   the kit's typical-only views and the estimates above.
+- The cell ECO stage on the routed top (``flow/eco_cells.tcl``) came after
+  this pass. Nothing here was measured on its output.

@@ -157,9 +157,18 @@ once the run reaches clock tree synthesis and routing.
      - 0
      - 0 router violations
      - 161,699 with tiles (72%), 9,448 delay cells at global route
+   * - cell ECO on the fifth pass's top (``runs/cell_eco_pass.rst``)
+     - fme_top
+     - cell ECO stage, detailed route ended with violations; not signed off
+     - +4.9 (flow, own extraction)
+     - 0
+     - +23.9 at SS, -9.6 at FF on one endpoint (flow, own extraction)
+     - 0
+     - 589 router violations (370 against the supply rails on M1 and M2)
+     - 149 cells added or moved, 134 of them hold delay cells
 
 The records: ``sizing.rst``, ``first_placement.rst``, ``third_full_pass.rst``,
-``fourth_full_pass.rst``, ``fifth_full_pass.rst``,
+``fourth_full_pass.rst``, ``fifth_full_pass.rst``, ``cell_eco_pass.rst``,
 ``second_placement.rst``, ``first_full_pass.rst`` and
 ``second_full_pass.rst``.
 

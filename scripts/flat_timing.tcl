@@ -152,9 +152,9 @@ foreach {name value} $::env(FLAT_VARS) {
 # as blocks, so that mean runs over the top's own registers; here every
 # tile's registers are in the netlist too. While the top's constraints are
 # read, the helper's register list leaves the tiles' registers out.
-rename ::sta::all_registers ::flat_all_registers
+rename ::sta::all_registers ::sta::flat_all_registers
 proc ::sta::all_registers {args} {
-  set found [::flat_all_registers {*}$args]
+  set found [::sta::flat_all_registers {*}$args]
   set kept {}
   foreach object $found {
     set name [get_full_name $object]
@@ -175,7 +175,7 @@ foreach sdc $::env(FLAT_SDC) {
 }
 relaxed_sdc_names
 rename ::sta::all_registers {}
-rename ::flat_all_registers ::sta::all_registers
+rename ::sta::flat_all_registers ::sta::all_registers
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in

@@ -75,8 +75,10 @@ ROUTE_TOP_LAYER := M7
 # registers, and hold repair stopped at the default 20% buffer cap (RSZ-0060).
 HOLD_BUFFER_PERCENT := 60
 
-# cell ECO on the routed database (flow/eco_tree.tcl, flow/eco_hold.tcl)
-ECO_CELLS := 1
+# Cell ECO on the routed database (flow/eco_cells.tcl). Off: its one
+# complete run ended with 589 router violations (runs/cell_eco_pass.rst),
+# so the final stage reads the threshold swaps' database.
+ECO_CELLS :=
 # A clock buffer whose registers read over ECO_CLOCK_SLEW ps at the slow
 # corner and that stands over ECO_CLOCK_REACH um from their centre moves
 # there: the fifth pass had two leaf buffers 123 um from their registers.
