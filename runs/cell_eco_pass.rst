@@ -124,7 +124,7 @@ Result
 
 The ECO's database is not used: ``ECO_CELLS`` is off in the top's settings,
 and the top's final stage reads ``8_eco.odb`` as in the fifth pass. The
-fifth pass's layouts stay the best routed databases, and release 1.0 is
+fifth pass's layouts stay the best routed databases, and the hand-off is
 built from them. For a next run of the stage: give the captured side of a
 buffered register the same hold need, and clear every signal wire before
 the detailed route, keeping the guides, so that pin access sees the same

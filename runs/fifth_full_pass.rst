@@ -203,3 +203,12 @@ before global route.
 Not done in this pass: a delay-cell hold ECO with an incremental route, a
 fix for the spine regions, which global placement ignores, and the early
 timing views of the tile.
+
+After the pass, on the same layouts: ``make handoff HANDOFF_RUN="fifth full
+pass"`` ended ``HANDOFF MANIFEST PASS``. Flat timing was run again once it
+counted the top's port budgets from the top's own registers (589.2 ps at SS
+against 610.2 ps over all registers). The scan-link setup misses in func
+are gone; what remains is setup -23.8 ps at SS on the link from
+``u_tile_4`` to ``scan_out[39]`` (3 endpoints), the same hold, the same 89
+budget records and the same boundary skew. The cell ECO that followed is
+recorded in ``runs/cell_eco_pass.rst``.

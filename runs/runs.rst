@@ -168,7 +168,7 @@ once the run reaches clock tree synthesis and routing.
      - 149 cells added or moved, 134 of them hold delay cells
 
 The records: ``sizing.rst``, ``first_placement.rst``, ``third_full_pass.rst``,
-``fourth_full_pass.rst``, ``fifth_full_pass.rst``, ``cell_eco_pass.rst``,
+``fourth_full_pass.rst``, ``fifth_full_pass.rst``, ``cell_eco_pass.rst``, ``handoff_fifth_pass.rst``,
 ``second_placement.rst``, ``first_full_pass.rst`` and
 ``second_full_pass.rst``.
 

@@ -1,13 +1,14 @@
-Release 1.0
-===========
+Hand-off of the fifth pass
+==========================
 
-Release 1.0 is built from the fifth full pass's layouts, the best routed
-databases of both levels. The top is not signed off, so ``signoff run
---release`` was not run at either level; the figures below are those of the
-fifth pass's ``signoff run --record`` of each level (``runs/signoff.csv``,
-commit ``737cc2e``), read from each run's ``report.json``. The hand-off
-views were built from the same layouts by ``make handoff HANDOFF_RUN="fifth
-full pass"``, which ended ``HANDOFF MANIFEST PASS``.
+The hand-off views were built from the fifth full pass's layouts, the best
+routed databases of both levels, by ``make handoff HANDOFF_RUN="fifth full
+pass"``, which ended ``HANDOFF MANIFEST PASS``. The top is not signed off,
+so ``signoff run --release`` was not run at either level, and release 1.0
+has not been made: it waits for closure, or for three well-founded attempts
+on each open class. The figures below are those of the fifth pass's
+``signoff run --record`` of each level (``runs/signoff.csv``, commit
+``737cc2e``), read from each run's ``report.json``.
 
 Verdicts: ``fme_tile`` ``SIGNOFF PASS`` (28 checks pass, 7 not
 applicable); ``fme_top`` ``SIGNOFF OPEN`` (26 pass; slack, clocks and
@@ -101,10 +102,10 @@ resistance check, with the figures in ``signoff/pending``.
 What is open
 ------------
 
-Every row of ``signoff/pending``. A third attempt on the top's three open
-classes, a cell ECO on its routed database, ended with 589 router
-violations (``runs/cell_eco_pass.rst``) and is not part of the release.
-A full rebuild of both levels from the release commit has not been run.
+Every row of ``signoff/pending``. The latest attempt on the top's three
+open classes, a cell ECO on its routed database, ended with 589 router
+violations (``runs/cell_eco_pass.rst``), so its database is not handed off.
+A full rebuild of both levels from the current commit has not been run.
 The flow has changed since the fifth pass (the cell ECO stage, off, and
 stage inputs passed by name); these changes are meant to leave the
 databases as they are, which only a rebuild would confirm.
