@@ -31,7 +31,8 @@
 #   gets one delay cell at its pin. A moved leaf buffer makes its registers'
 #   clock earlier by about the delay of the long wire it leaves; the hold
 #   need of every endpoint that those registers launch grows by that much,
-#   and by ECO_CLOCK_BUFFER_SHIFT ps for the registers that get a buffer.
+#   and by ECO_CLOCK_BUFFER_SHIFT ps for the registers that get a buffer,
+#   at the endpoints they launch and at their own data pins.
 source flow/load.tcl
 load_database $build/8_eco.odb 1
 source flow/eco_route.tcl
@@ -173,6 +174,7 @@ foreach inst [$block getInsts] {
 # Clock shifts that the tree edits bring, per register CLK pin, in ps: a
 # positive shift makes the register's clock earlier.
 set clock_shift [dict create]
+set either_way [dict create]
 foreach move $clock_moves {
   lassign $move inst dummies cx cy worst count distance
   set out ""
@@ -189,6 +191,7 @@ foreach item $clock_buffers {
   lassign $item net members cx cy
   foreach iterm $members {
     dict set clock_shift [sta_pin $iterm] $::env(ECO_CLOCK_BUFFER_SHIFT)
+    dict set either_way [sta_pin $iterm] 1
   }
 }
 puts "eco: [dict size $clock_shift] register clocks move with the tree edits"
@@ -277,6 +280,16 @@ foreach clock_pin [dict keys $clock_shift] {
     set slack [get_property $path slack]
     add_need [get_property $path endpoint] $slack [expr {$margin + $shift - $slack}]
     incr shifted
+  }
+  # A register behind a new clock buffer may also capture later, so the
+  # paths into its data pins need the shift too.
+  if {[dict exists $either_way $clock_pin]} {
+    foreach path [find_timing_paths -to $register -path_delay min -group_path_count 100000 \
+        -endpoint_path_count 4 -slack_max [expr {$margin + $shift}] -unique_paths_to_endpoint] {
+      set slack [get_property $path slack]
+      add_need [get_property $path endpoint] $slack [expr {$margin + $shift - $slack}]
+      incr shifted
+    }
   }
   foreach data_pin [get_pins -of_objects $register] {
     if {[get_property $data_pin lib_pin_name] ne "D"} continue

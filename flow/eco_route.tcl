@@ -131,6 +131,17 @@ proc eco_finish {cells nets label} {
   foreach net [concat $nets [eco_nets_near $cells $::env(ECO_NEIGHBOUR_UM)]] {
     dict set all [$net getName] $net
   }
+  # ECO_CLEAR_WIRES = all clears every signal wire and keeps the guides, so
+  # that the router's pin access sees the database of the main route: with
+  # the other nets' wires kept, it found no access point on a scan input
+  # that the edits had not touched (DRT-1231).
+  if {$::env(ECO_CLEAR_WIRES) eq "all"} {
+    foreach net [$::eco_block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} { dict set all [$net getName] $net }
+    }
+  } elseif {$::env(ECO_CLEAR_WIRES) ne "near"} {
+    error "eco: ECO_CLEAR_WIRES is all or near"
+  }
   set destroyed [eco_destroy_wires [dict values $all]]
   puts "eco: $label: [llength $cells] cells placed, wires of $destroyed nets cleared ([llength $nets] changed, the rest beside the cells)"
 

@@ -103,3 +103,8 @@ ECO_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
 # A register that gets a clock buffer of its own is taken to move by up to
 # this much either way, for the hold needs at the endpoints it launches.
 ECO_CLOCK_BUFFER_SHIFT := 10
+# Every signal wire is cleared before the ECO's detailed route (the guides
+# stay): with the main route's wires kept, pin access failed on a scan input
+# that no edit had touched (DRT-1231), and the route stalled at 589
+# violations.
+ECO_CLEAR_WIRES := all
