@@ -125,8 +125,23 @@ Result
 The ECO's database is not used: ``ECO_CELLS`` is off in the top's settings,
 and the top's final stage reads ``8_eco.odb`` as in the fifth pass. The
 fifth pass's layouts stay the best routed databases, and the hand-off is
-built from them. For a next run of the stage: give the captured side of a
-buffered register the same hold need, and clear every signal wire before
-the detailed route, keeping the guides, so that pin access sees the same
-database as in the main route (about 85 minutes at 8 threads, as the main
-route). That run did not fit in the time left after this one.
+built from them. Third run
+---------
+
+The stage now gives the data pins of a register behind a new clock buffer
+the same extra hold need (135 delay cells), and clears every signal wire
+before the detailed route, keeping the guides (``ECO_CLEAR_WIRES = all``),
+so that pin access sees the same database as in the main route. It routed
+clean without DRT-1231 in 4,211 s at 8 threads (37.2 GB)::
+
+  [INFO DRT-0199]   Number of violations = 14714.
+  [INFO DRT-0199]   Number of violations = 2033.
+  [INFO DRT-0199]   Number of violations = 1636.
+  [INFO DRT-0199]   Number of violations = 59.
+  [INFO DRT-0199]   Number of violations = 8.
+  [INFO DRT-0199]   Number of violations = 8.
+  [INFO DRT-0199]   Number of violations = 0.
+
+Its database (``8_fix.odb``) has not been through the final stage,
+extraction or ``signoff run`` yet: there was no time left for them. The
+stage stays off in the top's settings until that run has judged it.

@@ -166,6 +166,15 @@ once the run reaches clock tree synthesis and routing.
      - 0
      - 589 router violations (370 against the supply rails on M1 and M2)
      - 149 cells added or moved, 134 of them hold delay cells
+   * - cell ECO, third run (``runs/cell_eco_pass.rst``)
+     - fme_top
+     - cell ECO stage with every signal wire cleared; final stage and sign-off not run
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0 router violations
+     - 150 cells added or moved, 135 of them hold delay cells
 
 The records: ``sizing.rst``, ``first_placement.rst``, ``third_full_pass.rst``,
 ``fourth_full_pass.rst``, ``fifth_full_pass.rst``, ``cell_eco_pass.rst``, ``handoff_fifth_pass.rst``,
