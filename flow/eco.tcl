@@ -14,7 +14,11 @@
 # result: 8_route to 8_eco after routing, or 8_fix to 8_swap after the cell
 # ECO (flow/eco_cells.tcl).
 source flow/load.tcl
-load_database $build/$::env(ECO_INPUT).odb 1
+# The SDC is read after the parasitics, so that its port budgets count from
+# the register nearest the routed mean clock arrival, as in sign-off.
+read_db $build/$::env(ECO_INPUT).odb
+design_settings
+set ::clock_tree_built 1
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -93,6 +97,7 @@ proc swap_round {min_max margin step} {
 
 set reports $build/reports
 read_both_corners $build/$::env(ECO_INPUT).spef
+read_flow_sdc
 report_corners "before"
 
 # Drivers of nets over the slew or capacitance limit go to a faster flavour,
@@ -142,9 +147,16 @@ for {set round 0} {$round < 20} {incr round} {
   incr total_hold $swapped
   if {!$swapped} break
 }
+# ECO_SWAP_SETUP_MARGIN (ps, 0 unless set): the swaps after the cell ECO
+# keep a margin, since this session picks the port budgets' reference
+# register over both corners at once and sign-off over one at a time.
+set setup_margin 0
+if {[info exists ::env(ECO_SWAP_SETUP_MARGIN)] && $::env(ECO_SWAP_SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(ECO_SWAP_SETUP_MARGIN)
+}
 for {set round 0} {$round < 20} {incr round} {
-  lassign [swap_round max 0 1] failing swapped
-  puts "eco: setup round $round: $failing failing paths, $swapped cells swapped faster"
+  lassign [swap_round max $setup_margin 1] failing swapped
+  puts "eco: setup round $round: $failing paths under $setup_margin ps, $swapped cells swapped faster"
   incr total_setup $swapped
   if {!$swapped} break
 }

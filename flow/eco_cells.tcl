@@ -34,9 +34,14 @@
 #   and by ECO_CLOCK_BUFFER_SHIFT ps for the registers that get a buffer,
 #   at the endpoints they launch and at their own data pins.
 source flow/load.tcl
-load_database $build/8_eco.odb 1
+# The SDC is read after the parasitics, so that its port budgets count from
+# the register nearest the routed mean clock arrival, as in sign-off.
+read_db $build/8_eco.odb
+design_settings
+set ::clock_tree_built 1
 source flow/eco_route.tcl
 eco_read_parasitics $build/8_route.spef
+read_flow_sdc
 eco_report_corners "before"
 
 set block $eco_block
@@ -170,6 +175,84 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Port registers: those that a top port reaches through cells that are
+# neither registers nor blocks; clock ports and the ports that ECO_PORT_SKIP
+# matches (test controls and scan ports, held or idle in func mode) left out.
+proc port_registers {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set found [dict create]
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getName] in $clock_ports} continue
+    set skip 0
+    foreach pattern $::env(ECO_PORT_SKIP) { if {[string match $pattern [$bterm getName]]} { set skip 1 } }
+    if {$skip} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set todo [list $net]
+    set seen [dict create]
+    while {[llength $todo]} {
+      set net [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      if {$forward} {
+        set cells {}
+        foreach load [$net getITerms] { if {[$load isInputSignal]} { lappend cells [$load getInst] } }
+      } else {
+        set driver [$net getFirstOutput]
+        set cells [expr {$driver eq "NULL" ? {} : [list [$driver getInst]]}]
+      }
+      foreach inst $cells {
+        if {[string match SDF* [[$inst getMaster] getName]]} { dict set found [$inst getName] 1; continue }
+        if {[[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+          if {$forward ? [$iterm isOutputSignal] : [$iterm isInputSignal]} { lappend todo [$iterm getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A port register whose clock, behind a new clock buffer, would stand more
+# than ECO_PORT_SKEW_LIMIT ps from the mean clock arrival (midway between
+# early and late, at the corner where it stands farthest, as sign-off's port
+# skew reads it) gets a stronger leaf buffer (ECO_CLOCK_LEAF_BUFFER) above
+# it as well. In the first complete run of this stage the thru stage's
+# valid register, 62.3 ps from the mean before, ended 73.3 ps from it behind
+# its new buffer, against a window of 62.5 ps (it stood 40.1 ps from it in
+# the flow's timing before, so the buffer took it 33 ps later, and
+# ECO_CLOCK_BUFFER_SHIFT is that delay); a BUFx12f leaf in place of the
+# BUFx8 brought it to 52.4 ps in the flow's timing of that database.
+set leaf_resizes [dict create]
+if {$::env(ECO_CLOCK_LEAF_BUFFER) ne ""} {
+  set ports_regs [port_registers]
+  puts "eco: [dict size $ports_regs] port registers"
+  lassign [::clock_arrival::measure [get_clocks $::env(ECO_PORT_CLOCK)]] clock_name latencies means
+  foreach item $clock_buffers {
+    lassign $item net members cx cy
+    foreach iterm $members {
+      set inst [$iterm getInst]
+      if {![dict exists $ports_regs [$inst getName]]} continue
+      set pin [sta_pin $iterm]
+      if {![dict exists $latencies $pin]} continue
+      set offset -1e9
+      dict for {corner time} [dict get $latencies $pin] {
+        set offset [expr {max($offset, ($time - [dict get $means $corner]) * 1e12)}]
+      }
+      if {$offset + $::env(ECO_CLOCK_BUFFER_SHIFT) <= $::env(ECO_PORT_SKEW_LIMIT)} continue
+      set leaf [[$net getFirstOutput] getInst]
+      puts [format "eco: port register %s stands %.1f ps from the mean clock arrival; its leaf buffer %s becomes a %s" \
+        [$inst getName] $offset [$leaf getName] $::env(ECO_CLOCK_LEAF_BUFFER)]
+      dict set leaf_resizes [$leaf getName] $leaf
+    }
+  }
+}
 
 # Clock shifts that the tree edits bring, per register CLK pin, in ps: a
 # positive shift makes the register's clock earlier.
@@ -192,6 +275,26 @@ foreach item $clock_buffers {
   foreach iterm $members {
     dict set clock_shift [sta_pin $iterm] $::env(ECO_CLOCK_BUFFER_SHIFT)
     dict set either_way [sta_pin $iterm] 1
+  }
+}
+# A stronger leaf buffer makes the clock of every register below it earlier
+# by about ECO_CLOCK_LEAF_SHIFT ps (21 ps at the slow corner in the case
+# above), those behind a new clock buffer included.
+dict for {name leaf} $leaf_resizes {
+  set net [eco_output_net $leaf]
+  set below {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} { lappend below $iterm }
+  }
+  foreach item $clock_buffers {
+    lassign $item buffered members
+    if {[$buffered getName] eq [$net getName]} { lappend below {*}$members }
+  }
+  foreach iterm $below {
+    set pin [sta_pin $iterm]
+    set shift $::env(ECO_CLOCK_LEAF_SHIFT)
+    if {[dict exists $clock_shift $pin]} { set shift [expr {max($shift, [dict get $clock_shift $pin])}] }
+    dict set clock_shift $pin $shift
   }
 }
 puts "eco: [dict size $clock_shift] register clocks move with the tree edits"
@@ -359,6 +462,19 @@ foreach move $clock_moves {
   }
 }
 
+dict for {name leaf} $leaf_resizes {
+  puts "eco: leaf buffer $name: [[$leaf getMaster] getName] becomes $::env(ECO_CLOCK_LEAF_BUFFER)"
+  set master [$db findMaster $::env(ECO_CLOCK_LEAF_BUFFER)]
+  if {$master eq "NULL"} { error "eco: ECO_CLOCK_LEAF_BUFFER names no cell" }
+  $leaf swapMaster $master
+  lappend cells $leaf
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getNet] ni $changed_nets && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend changed_nets [$iterm getNet]
+    }
+  }
+}
+
 set count 0
 foreach item $clock_buffers {
   lassign $item net members cx cy
@@ -402,7 +518,7 @@ foreach step $plan {
   lappend changed_nets [eco_output_net $new]
   incr count
 }
-puts "eco: [llength $clock_moves] clock buffers moved, [llength $clock_buffers] clock buffers and [llength $slew_buffers] slew buffers inserted, $swapped_total cells swapped faster for setup, $count delay cells inserted for hold"
+puts "eco: [llength $clock_moves] clock buffers moved, [dict size $leaf_resizes] leaf buffers made stronger, [llength $clock_buffers] clock buffers and [llength $slew_buffers] slew buffers inserted, $swapped_total cells swapped faster for setup, $count delay cells inserted for hold"
 if {![llength $cells]} {
   error "eco: nothing to change; the stage expects a fault to repair"
 }

@@ -1,7 +1,13 @@
 # Final database, netlist, DEF, parasitics and timing report
 source flow/load.tcl
 # FINAL_INPUT: 8_eco (threshold swaps), or 8_fix where the level runs the cell ECO
-load_database $build/$::env(FINAL_INPUT).odb 1
+# The SDC is read after the parasitics (below): its port budgets count
+# from the register nearest the mean clock arrival, and chosen without
+# parasitics that register's routed arrival was 8.6 ps after sign-off's
+# choice, so one scan output read +8.5 ps here and -0.1 ps in sign-off.
+read_db $build/$::env(FINAL_INPUT).odb
+design_settings
+set ::clock_tree_built 1
 set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M2-$::env(ROUTE_TOP_LAYER)
 
 # The database and DEF are written before extraction, which drops the
@@ -16,6 +22,7 @@ write_spef $build/9_final.spef
 # The report reads the written SPEF, as sign-off does: with the extractor's
 # own annotation, hold on the tile's scan inputs read 106 ps worse.
 read_spef $build/9_final.spef
+read_flow_sdc
 
 check_stage
 

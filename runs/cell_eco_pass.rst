@@ -125,7 +125,9 @@ Result
 The ECO's database is not used: ``ECO_CELLS`` is off in the top's settings,
 and the top's final stage reads ``8_eco.odb`` as in the fifth pass. The
 fifth pass's layouts stay the best routed databases, and the hand-off is
-built from them. Third run
+built from them.
+
+Third run
 ---------
 
 The stage now gives the data pins of a register behind a new clock buffer
@@ -142,6 +144,73 @@ clean without DRT-1231 in 4,211 s at 8 threads (37.2 GB)::
   [INFO DRT-0199]   Number of violations = 8.
   [INFO DRT-0199]   Number of violations = 0.
 
-Its database (``8_fix.odb``) has not been through the final stage,
-extraction or ``signoff run`` yet: there was no time left for them. The
-stage stays off in the top's settings until that run has judged it.
+Its database (``8_fix.odb``) then went through the final stage
+(``make top-final ECO_CELLS=1``, 9_final, 421 s) and ``signoff run
+signoff/fme_top.toml --record`` (4,197 s). The flow's final report read
+setup -0.36 ps on a through-bus input (sign-off: met) and hold +21.0 ps at
+SS. Sign-off, against the fifth full pass:
+
+  ===============================  ==============  ==============
+  figure                           fifth pass      third ECO run
+  ===============================  ==============  ==============
+  setup, worst (func, SS)          -7.2 ps         -0.055 ps
+  hold, worst                      -6.4 ps (FF)    +1.9 ps
+  clock slew, register pins (TT)   228.2 ps (20)   passes
+  port skew (SS)                   62.3 ps         73.3 ps (2 regs)
+  port skew (TT)                   passes          63.6 ps (1 reg)
+  pins over the 320 ps slew limit  2               0
+  IR drop, routing, lvs, drc       pass            pass
+  power                            361.9 mW        361.9 mW
+  checks passed                    26              26
+  ===============================  ==============  ==============
+
+The run ended ``SIGNOFF FAIL``, since nothing failed any more under the
+pending row of the electrical check, and ``OPEN`` on slack and clocks:
+
+* ``output_setup/func/SS``: -5.5e-05 ns, u_tile_4/scan_out[7] to
+  scan_out[39]. The arrival (1,741.15 ps) is the same in the flow and in
+  sign-off; the required time is not. The port budgets count from the
+  register nearest the mean clock arrival (``at_mean_arrival``), and the
+  flow's sessions read the SDC before the parasitics, so they chose
+  ``u_core_reset/u_sync/meta`` (639.7 ps once extracted) where sign-off
+  chose ``u_north/u_collector/res_tdata[57]`` (631.1 ps): the flow read
+  +8.5 ps. That was also the cause of the fifth pass's -7.2 ps, which the
+  flow had read at +0.1 ps.
+* ``port_skew/func/SS``: ``u_thru_3/out_valid`` 73.3 ps from the mean
+  (limit 62.5 ps). In the flow's timing of the fifth pass it stood 40.1 ps
+  from the mean; its new clock buffer (``eco_clock_647392``) sits at the
+  end of the 60 um branch of ``clkbuf_leaf_94_clk_regs`` and sees its slow
+  slew (78 ps), so it took the clock 33 ps later, not the 10 ps that the
+  plan assumed. In a scratch session on this database, a BUFx12f in place
+  of the BUFx8 leaf buffer brought the register to 52.4 ps (a BUFx16f to
+  55.1 ps); the SLVT flavour is not in the top's libraries.
+
+Fourth run
+----------
+
+Changes, each from the faults above:
+
+* ``flow/final.tcl``, ``flow/eco.tcl`` and ``flow/eco_cells.tcl`` read the
+  SDC after the parasitics, so that the budgets' reference register is
+  chosen on the extracted clock tree, as in sign-off. With it, the plan's
+  session read setup -8.3 ps on the fifth pass's database, close to
+  sign-off's -7.2 ps, and one path (not 62) fell under the 15 ps margin.
+* ``ECO_CLOCK_BUFFER_SHIFT`` from 10 to 35 ps, the measured delay.
+* A port register (one that a data port reaches through cells other than
+  registers and blocks; test controls and scan ports left out,
+  ``ECO_PORT_SKIP``) whose clock a new buffer would take over
+  ``ECO_PORT_SKEW_LIMIT`` (52 ps, 10 ps under the window) gets a BUFx12f
+  leaf buffer above it (``ECO_CLOCK_LEAF_BUFFER``); every register below
+  that leaf is taken to move 25 ps earlier for the hold plan. The plan
+  found 1,941 port registers and resized three leaf buffers
+  (``clkbuf_leaf_31``, ``_32`` and ``_94``); 74 register clocks move, and
+  180 endpoints get a delay cell (141 before).
+* The threshold swaps of ``flow/eco.tcl`` run once more on the cell ECO's
+  extraction (``ECO_FINAL_SWAPS``), with a setup margin of 5 ps
+  (``ECO_SWAP_SETUP_MARGIN``), since that session picks the reference
+  register over both corners at once and sign-off over one at a time. On
+  the third run's database this pass swapped 19 cells slower for hold and
+  one faster for setup (flow: setup +7.6 ps, hold +1.9 ps at FF).
+
+The ``8_eco`` database that the stage starts from was made before the SDC
+change and was not made again.

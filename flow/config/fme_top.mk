@@ -75,10 +75,13 @@ ROUTE_TOP_LAYER := M7
 # registers, and hold repair stopped at the default 20% buffer cap (RSZ-0060).
 HOLD_BUFFER_PERCENT := 60
 
-# Cell ECO on the routed database (flow/eco_cells.tcl). Off: its one
-# complete run ended with 589 router violations (runs/cell_eco_pass.rst),
-# so the final stage reads the threshold swaps' database.
-ECO_CELLS :=
+# Cell ECO on the routed database (flow/eco_cells.tcl), then threshold
+# swaps once more on its extraction (flow/eco.tcl, ECO_FINAL_SWAPS), with a
+# setup margin of ECO_SWAP_SETUP_MARGIN ps: the cell ECO's database left one
+# scan output 0.06 ps short of its budget in sign-off (runs/cell_eco_pass.rst).
+ECO_CELLS := 1
+ECO_FINAL_SWAPS := 1
+ECO_SWAP_SETUP_MARGIN := 5
 # A clock buffer whose registers read over ECO_CLOCK_SLEW ps at the slow
 # corner and that stands over ECO_CLOCK_REACH um from their centre moves
 # there: the fifth pass had two leaf buffers 123 um from their registers.
@@ -101,10 +104,23 @@ ECO_NEIGHBOUR_UM := 1.5
 ECO_CLOCK_SLEW_PIN := 66
 ECO_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
 # A register that gets a clock buffer of its own is taken to move by up to
-# this much either way, for the hold needs at the endpoints it launches.
-ECO_CLOCK_BUFFER_SHIFT := 10
+# this much either way, for the hold needs at the endpoints it launches and
+# at its own data pins: the first complete run measured its registers 33 to
+# 50 ps later behind their buffers, whose inputs see the slow slew of the
+# long branch (10 ps had been assumed).
+ECO_CLOCK_BUFFER_SHIFT := 35
 # Every signal wire is cleared before the ECO's detailed route (the guides
 # stay): with the main route's wires kept, pin access failed on a scan input
 # that no edit had touched (DRT-1231), and the route stalled at 589
 # violations.
 ECO_CLEAR_WIRES := all
+# A port register of clock ECO_PORT_CLOCK that a new clock buffer would take
+# over ECO_PORT_SKEW_LIMIT ps from the mean clock arrival (sign-off's port
+# window is 5% of the period, 62.5 ps; 10 ps are kept for the new route) gets
+# a stronger leaf buffer as well, which makes every register below that leaf
+# about ECO_CLOCK_LEAF_SHIFT ps earlier (21 ps measured at the slow corner).
+ECO_PORT_CLOCK := clk
+ECO_PORT_SKIP := test_mode scan_en scan_*
+ECO_PORT_SKEW_LIMIT := 52
+ECO_CLOCK_LEAF_BUFFER := BUFx12f_ASAP7_75t_L
+ECO_CLOCK_LEAF_SHIFT := 25
