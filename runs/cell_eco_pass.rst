@@ -214,3 +214,24 @@ Changes, each from the faults above:
 
 The ``8_eco`` database that the stage starts from was made before the SDC
 change and was not made again.
+
+The plan found 1,941 port registers and swapped the leaf buffers
+``clkbuf_leaf_31``, ``_32`` and ``_94`` to BUFx12f; 74 register clocks move,
+180 endpoints got a hold delay cell and 2 cells were swapped for setup (198
+cells in all). The detailed route ended at 0 violations in 5,502 s at 8
+threads (38.5 GB peak). The threshold swaps after it (``8_4_swap``) swapped
+15 cells slower for hold and one faster for setup; the flow then read setup
++6.3 ps at SS and hold +0.2 ps at FF and +23.8 ps at SS, and the final
+stage's report setup 0 ps WNS and hold +23.8 ps at SS.
+
+A ``signoff run signoff/fme_top.toml --record`` on this database did not
+end: the build machine was replaced while it ran, and its output folder and
+the databases went with the build folder. Before that it had printed a pass
+for lock, design, bench, coverage, size, structure, equiv, gatesim, rtl,
+crossings, mutants, placement, lvs, electrical (13 of 13 items), parasitics,
+slack (30 of 30 items) and corners; clocks, drc, exceptions, sdc,
+constrained, power, grid, ir, macros, routing, levels, goals and record had
+not reported. Its figures were not recorded. The top is being built again
+from the committed files (``runs/rebuild_pass.rst``); that rebuild's cell ECO
+starts from an ``8_eco`` database made by the current ``flow/eco.tcl``,
+so it is not the same run.

@@ -168,16 +168,35 @@ once the run reaches clock tree synthesis and routing.
      - 149 cells added or moved, 134 of them hold delay cells
    * - cell ECO, third run (``runs/cell_eco_pass.rst``)
      - fme_top
-     - cell ECO stage with every signal wire cleared; final stage and sign-off not run
-     - not measured
-     - not measured
-     - not measured
+     - cell ECO stage with every signal wire cleared, final stage, ``signoff run --record``
+     - -0.055 (sign-off, one scan output), -0.36 in the flow's final report
+     - 0 in sign-off
+     - +1.9 at FF (sign-off)
      - 0
      - 0 router violations
      - 150 cells added or moved, 135 of them hold delay cells
+   * - cell ECO, fourth run (``runs/cell_eco_pass.rst``)
+     - fme_top
+     - cell ECO stage with port-aware leaf buffers, threshold swaps, final stage
+     - +6.3 (flow, own extraction)
+     - 0
+     - +0.2 at FF, +23.8 at SS (flow, own extraction)
+     - 0
+     - 0 router violations
+     - 198 cells added, moved or resized, 180 of them hold delay cells
+   * - rebuild from an empty build folder (``runs/rebuild_pass.rst``)
+     - fme_tile
+     - whole flow at commit ``27df97f``, ``signoff run --record`` and ``--release``
+     - +285.2 (sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 0
+     - 0 router violations
+     - 19,278 die; the 18 sign-off figures equal the fifth full pass's
 
 The records: ``sizing.rst``, ``first_placement.rst``, ``third_full_pass.rst``,
 ``fourth_full_pass.rst``, ``fifth_full_pass.rst``, ``cell_eco_pass.rst``, ``handoff_fifth_pass.rst``,
+``rebuild_pass.rst``,
 ``second_placement.rst``, ``first_full_pass.rst`` and
 ``second_full_pass.rst``.
 
