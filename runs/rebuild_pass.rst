@@ -48,3 +48,51 @@ so the file did not change.
 ``signoff run signoff/fme_tile.toml --release`` on the same layout
 (``build/signoff/fme_tile.release``, 20 figures within the record's bounds)
 ended ``SIGNOFF PASS``: 29 checks pass, the record check among them.
+
+Top
+---
+
+The top followed on the tile's rebuilt views. Stage times at 8 threads
+(``build/fme_top/logs/*.time``):
+
+=========================  ========  ===========
+stage                      seconds   peak memory
+=========================  ========  ===========
+synthesis                  46        0.2 GB
+floorplan, grid            179       3.0 GB
+placement                  343       3.6 GB
+clock tree and repair      708       4.1 GB
+trunk, global route        1,077     5.7 GB
+detailed route             5,613     31.4 GB
+extraction, ECO            149       2.7 GB
+cell ECO                   7,008     37.8 GB
+extraction, swaps          168       2.7 GB
+final, GDS, picture        706       8.5 GB
+=========================  ========  ===========
+
+Up to the main detailed route the top repeated the fifth full pass: 4,809
+hold buffers at the clock-tree repair, 9,448 delay cells at global route,
+and router passes of 14,634, 2,043, 1,601, 65, 4, 4 and 0 violations.
+
+The ECO stage read the SDC after the parasitics, so its port budgets count
+from sign-off's reference register: setup read -57.3 ps before it (fifth
+pass -77.2 ps) and +5.4 ps after it, with hold +10.0 ps at SS and -6.4 ps
+at FF as in the fifth pass (290 cells slower for hold, 46 faster for
+setup).
+
+The cell ECO planned what its fourth run had planned on the older ``8_eco``
+database: 1,941 port registers, the leaf buffers ``clkbuf_leaf_31``, ``_32``
+and ``_94`` made BUFx12f, 74 register clocks moved, 180 hold delay cells,
+and 20 cells swapped faster for setup (fourth run: 2). Its detailed route
+went 14,535, 2,197, 1,628, 49, 6, 6 and 0 violations. The threshold swaps
+after it took 15 cells slower for hold and 2 faster for setup, and left
+the flow's own figures where the fourth run had left them: setup +6.3 ps
+at SS, hold +23.8 ps at SS and +0.2 ps at FF. The final stage's report:
+setup WNS 0, TNS 0, worst hold +23.83 ps.
+
+Own checks on the rebuilt layouts: the floorplan check passes at both
+levels (``make floorplan-final``); the clock-wire check fails on 17 tile
+nets (worst 2,894 ohm, the bank 2 SRAM's clock net) and 106 top nets, as
+on the fourth run.
+The scan shift simulation (``make scan-shift``) passes: 8 tile chains and
+74 top chains shift on the rebuilt final netlists.
