@@ -96,3 +96,13 @@ nets (worst 2,894 ohm, the bank 2 SRAM's clock net) and 106 top nets, as
 on the fourth run.
 The scan shift simulation (``make scan-shift``) passes: 8 tile chains and
 74 top chains shift on the rebuilt final netlists.
+
+``signoff run signoff/fme_top.toml --only slack,clocks,electrical -j 14``
+(``build/signoff/fme_top.key``, 1,646 s) on the rebuilt top ended
+``SIGNOFF PARTIAL`` with all three passing: slack 30 of 30 items (setup
++7.5 ps, hold +0.165 ps at FF, +11.8 ps at TT and +23.8 ps at SS), clocks
+16 of 16 (the port skew of 73.3 ps and the clock slew that the earlier runs
+missed now pass), electrical 13 of 13. A full ``signoff run --record`` of
+the top, flat timing, the view comparison and ``make handoff`` were not run
+on the rebuilt layouts, so the top is not signed off and no release was
+made.
