@@ -8,50 +8,37 @@ places and times ``fme_top`` as a macro. The ports and their behaviour are in
 the *Grus-FME interface specification*, and the tile's port budgets in
 *Tile port budgets*.
 
-Figures below come from the fifth full pass: its layouts, the ``signoff run
---record`` of each level, its flat timing run, ``make compare-views`` and
-``make handoff`` on its layouts. Sizes are those of the handed-off LEF.
+Figures below come from the rebuild run, in which both levels were built
+from an empty build folder at commit ``27df97f``: its layouts, the ``signoff
+run --record`` of each level, its flat timing run, ``make compare-views``
+and ``make handoff`` on its layouts. Sizes are those of the handed-off LEF.
 
 Status
 ------
 
-The design is not signed off. The tile passes (``SIGNOFF PASS``, 28
-checks). The top ends ``SIGNOFF OPEN``: 26 checks pass, and slack, clocks
-and electrical fail. Three of the project's own checks fail as well. Each
-miss stands in ``signoff/pending`` with its figure.
+Both levels pass sign-off: the tile with 28 checks (``SIGNOFF PASS``) and
+the top with 29, each also with ``--release``. Three of the project's own
+checks fail, so the design is not signed off as a whole. Each of them
+stands in ``signoff/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - Check
-     - Fifth pass
-   * - top, slack
-     - Hold -6.4 ps at FF on 58 endpoints and -0.8 ps at TT on 3. All but
-       one are on the write bus from ``u_north/u_wr_driver`` into
-       ``u_row_0``. The other is a scan link inside ``u_north`` at FF
-       (-0.8 ps). Setup
-       -7.2 ps at SS on one output, ``u_tile_4/scan_out[7]`` to
-       ``scan_out[39]`` in func mode, whose 100 ps budget is meant for
-       shift. Every register path meets setup.
-   * - top, clocks
-     - Clock slew 228.2 ps at TT against 60 ps on 20 of 7,540 pins, all
-       under the twin clock gates of ``u_row_2``'s result buffer. Port skew
-       passes (62.3 ps against 62.5 ps).
-   * - top, electrical
-     - Two pins over the 320 ps slew limit at every corner (323.7 ps at SS),
-       the SE pins of those twin clock gates.
+     - Rebuild run
    * - flat timing
-     - Hold -6.4 ps at FF (the same 58 endpoints), setup -23.8 ps at SS in
-       func on the link from ``u_tile_4`` to ``scan_out[39]``, 89 of 1,344
-       tile port budget records miss, boundary skew 34 to 82 ps against
-       30 ps.
+     - Hold met (+0.2 ps at FF). Setup -33.1 ps at SS in func on one
+       endpoint, from the top's ``scan_in[6]`` to a scan input inside
+       ``u_tile_0``, which the top's sign-off reads as +23.3 ps through the
+       tile's view. 89 of 1,344 tile port budget records miss, and the
+       boundary skew is 36.5 to 81.5 ps against 30 ps.
    * - views against flat timing
      - The tile's early arcs are optimistic by more than its 10 ps hold
        margin (see below).
    * - clock wire resistance
-     - 17 tile and 107 top clock nets over 1 kOhm from driver to farthest
-       load.
+     - 17 tile and 106 top clock nets over 1 kOhm from driver to farthest
+       load. Sign-off's clock slew passes at both levels.
 
 Views
 -----
@@ -61,10 +48,9 @@ level, and writes ``build/handoff/manifest.json``. The manifest gives each
 file's sha256, the command and run that made it, and whether a figure in it
 rests on the typical-only SRAM views. It fails when a file differs from its
 source, when a sign-off run judged another layout than the one handed off,
-or when a file is missing or unaccounted for. On the fifth pass it ended
+or when a file is missing or unaccounted for. On the rebuild run it ended
 ``HANDOFF MANIFEST PASS`` with no problem listed, for the run it names
-``fifth full pass``, and it records the tile's sign-off as ``PASS`` and the
-top's as ``OPEN``.
+``rebuild``, and it records both levels' sign-off as ``PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +96,7 @@ top's as ``OPEN``.
        the mean clock arrival at both corners.
 
 No port of either level reaches an SRAM or register file without a register
-between (``scripts/sram_reach.tcl`` on the fifth pass: 6 macros in the tile
+between (``scripts/sram_reach.tcl`` on the rebuild run: 6 macros in the tile
 and 48 in the whole design, 0 ports reach one). So no arc of the timing
 views passes through the SRAMs' typical-only views, and the manifest marks
 no file as an estimate on that count. The SRAMs do set internal paths, which
@@ -206,32 +192,28 @@ expects at its ``clk`` port.
      - 159.4
    * - top, mean late arrival at its own 7,396 registers on ``clk`` (its
        ``.latency`` views)
-     - 569.8
-     - 433.8
-     - 357.2
+     - 569.5
+     - 433.6
+     - 357.1
    * - top, sign-off's mean arrival at the same registers, midway between
        early and late
-     - 589.2
-     - 446.0
-     - 365.1
-   * - whole design, mean arrival at all 46,180 registers in flat timing
-     - 610.2
-     - not run
-     - 375.5
+     - 588.9
+     - 445.8
+     - 365.0
 
 The ``.latency`` files go with the ``.lib`` views, since both come from the
 same session without derates. Sign-off counts the top's port budgets from
-the register nearest that mean (``u_north/u_dispatch/state[4]``,
-589.2 ps at SS). The 19.4 ps between the two top figures at SS was not
-traced on this pass.
+the register nearest that mean. The 19.4 ps between the two top figures at
+SS was not traced.
 
-The top's clock tree is not closed. Its port skew passes at every corner
-(62.3 ps at SS against 62.5 ps), but the clock slew at TT is 228.2 ps on 20
-pins against 60 ps. At the clock-tree stage the tiles' boundary registers
-stood within -14.0 to +7.2 ps of the spine registers facing them (slow
-corner, placement parasitics). After routing, flat timing measures 34 to
-82 ps of boundary skew against the 30 ps that the tile budgets rest on, so
-the alignment described above does not hold yet.
+The top's clock tree passes sign-off. Its port skew is 62.4 ps at SS
+against 62.5 ps, and the clock slew at TT is 54.1 ps against 60 ps on all
+7,540 register clock pins. The alignment of the tiles' boundary registers
+with the spine registers facing them does not hold after routing, though.
+Flat timing measures 36.5 to 81.5 ps of boundary skew against the 30 ps
+that the tile budgets rest on (49.9 to 81.5 ps at SS, 36.5 to 46.8 ps at
+FF). The worst pairs are crossbar response registers in the spine and the
+lane registers of ``u_tile_0`` and ``u_tile_1`` that capture them.
 
 Resets
 ------
@@ -251,7 +233,7 @@ every clock gate is forced on and the reset synchronizers are bypassed by the
 pins. ``scan_in`` and ``scan_out`` carry 74 chains of at most 1,000 flops,
 each of one clock: bits 0 to 63 the tiles' chains (tile ``t`` chain ``m`` at
 bit ``8t+m``), 64 to 72 the top's core-clock chains and 73 its APB-clock
-chain. The scan shift simulation of the fifth pass passes all 74 chains of
+chain. The scan shift simulation of the rebuild run passes all 74 chains of
 the top and the 8 chains of the tile.
 
 Power
@@ -262,8 +244,8 @@ bump a rail every 50 um in both axes, centred in the die, with the ``VSS``
 bumps half a pitch north of the ``VDD`` bumps and 3.2 um west, the step
 between the two nets' straps. Each bump's 16 um pad feeds the M9 straps of
 its net that lie wholly under it, at four points each, which gives both rails
-91 bumps and 468 feed points (``scripts/bump_sources.py``). The fifth pass
-is the first full run with this plan. A chip whose bumps sit otherwise must
+91 bumps and 468 feed points (``scripts/bump_sources.py``). The fifth full pass
+was the first run with this plan, and the rebuild run gives the same drops. A chip whose bumps sit otherwise must
 rerun the drop.
 
 The 3% static drop of each rail is split, 1% within a tile and 2% at the
@@ -276,7 +258,7 @@ power figures behind the drop (4 mW for a 256x128, 1.2 mW for a 256x32,
 .. list-table::
    :header-rows: 1
 
-   * - Static drop, fifth pass
+   * - Static drop, rebuild run
      - Share
      - ``VDD``
      - ``VSS``
@@ -304,42 +286,35 @@ north edge to ``thru_out_*`` at the south through exactly three ``clk`` flop
 stages. Its ports are budgeted 560 ps of input delay and 690 ps of output
 delay (0 ps at least), against the mean clock arrival at the top's
 registers. The table gives the worst slack over each side in func mode, in
-ps, timed two ways on the fifth pass. The first is the top's sign-off, which
-counts the budgets from the top's own registers as the handed-off SDC does
-(the tiles by their views). The second is flat timing, which counted them
-from the mean over every register, the tiles' included.
+ps, from the top's sign-off of the rebuild run, which counts the budgets
+from the top's own registers as the handed-off SDC does.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Top's registers, SS / FF
-     - Flat, SS / FF
+     - SS
+     - FF
    * - ``thru_in_*`` setup
-     - 19.0 / 220.2
-     - -2.7 / 210.9
+     - 7.5
+     - 219.8
    * - ``thru_in_*`` hold
-     - 115.0 / 60.7
-     - not measured
+     - 115.8
+     - 62.5
    * - ``thru_out_*`` setup
-     - 221.4 / 290.6
-     - not measured
+     - 224.0
+     - 291.9
    * - ``thru_out_*`` hold
-     - 44.5 / 30.6
-     - not measured
+     - 45.1
+     - 29.3
 
-The worst setup path runs from ``thru_in_data[10]`` into the first stage
+The worst setup path runs from ``thru_in_data[48]`` into the first stage
 (``u_thru_1``) at SS, and the worst output hold path ends at
-``thru_out_data[176]``. Flat timing counted the top's budgets from the
-register nearest the mean over all 46,180 registers (610.2 ps at SS), where
-the top's own registers average 589.2 ps. The input budget therefore starts
-about 21 ps later, and ``thru_in`` setup drops by 21.7 ps to -2.7 ps (14
-endpoints of the top's own paths miss). The flat run reports only the worst
-path of each kind, so the other three rows have no flat figure on this pass.
-The flat timing script has since been changed to count from the top's own
-registers, as sign-off does. Run again on the same layouts, it no longer
-reports ``thru_in`` setup among its misses. The chip should time
-these ports against the top's own registers, as the handed-off SDC does.
+``thru_out_data[176]``. Flat timing, which also counts from the top's own
+registers, gives the same worst top-level setup path at 7.5 ps (SS) and
+219.8 ps (FF). It reports only the worst path of each kind, so it has no
+separate figure for the other three rows. The chip should time these ports
+against the top's own registers, as the handed-off SDC does.
 
 Port budgets
 ------------
@@ -349,7 +324,8 @@ arrival at its registers: query and load inputs 500 ps, result outputs
 600 ps, APB inputs and outputs 4.5 ns on ``pclk``, and the through-bus as
 above. The minimum delays are 0 ps. The scan ports take the stream budgets in
 scan shift and 100 ps in func mode, where they carry no traffic. The worst
-slack of each interface in the top's sign-off, func mode, in ps:
+slack of each interface in the top's sign-off of the rebuild run, func
+mode, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -360,42 +336,43 @@ slack of each interface in the top's sign-off, func mode, in ps:
      - Output setup, SS / FF
      - Output hold, SS / FF
    * - query stream
-     - 133.6 / 418.3
-     - 85.3 / 21.1
-     - 398.5 / 482.4
-     - 164.8 / 101.4
+     - 131.5 / 418.4
+     - 85.6 / 23.0
+     - 400.4 / 482.1
+     - 164.4 / 99.4
    * - load stream
-     - 184.0 / 447.2
-     - 86.1 / 17.2
-     - 412.1 / 498.9
-     - 151.4 / 86.1
+     - 181.5 / 447.5
+     - 86.9 / 19.5
+     - 413.5 / 498.3
+     - 151.5 / 84.3
    * - result stream
-     - 69.2 / 403.8
-     - 117.4 / 25.6
-     - 362.1 / 481.7
-     - 117.5 / 64.1
+     - 68.2 / 404.2
+     - 117.3 / 27.3
+     - 362.6 / 480.5
+     - 118.2 / 62.9
    * - APB (``pclk``)
-     - 4,992.0 / 5,229.5
-     - 71.2 / 24.9
-     - 5,224.5 / 5,340.9
-     - 125.3 / 61.1
+     - 4,991.5 / 5,227.4
+     - 69.6 / 24.7
+     - 5,234.4 / 5,346.6
+     - 125.5 / 61.1
    * - scan (100 ps in func mode)
-     - 32.8 / 384.2
-     - 88.9 / 39.6
-     - -7.2 / 442.3
-     - 319.2 / 185.5
+     - 23.3 / 375.6
+     - 92.7 / 44.3
+     - 26.5 / 454.4
+     - 320.4 / 184.8
 
-The one miss is ``scan_out[39]``, fed by ``u_tile_4/scan_out[7]``. In scan
-shift the same ports keep 4,822.7 ps (inputs) and 4,610.2 ps (outputs) of
+Every port meets its budget. The tightest scan figures are ``scan_in[6]``
+into ``u_tile_0`` and ``u_tile_4/scan_out[0]`` to ``scan_out[32]``. In scan
+shift the scan ports keep 4,823.1 ps (inputs) and 4,609.1 ps (outputs) of
 setup at SS. ``rst_n`` and ``preset_n`` are bounded by their maximum delay
-alone and keep 885.0 ps and 1,186.8 ps at SS.
+alone and keep 883.8 ps and 1,186.8 ps at SS.
 
 The tile's budgets, and how they fare in each of the eight placements, are
-in *Tile port budgets*, section Measured in the eight placements. On the
-fifth pass 89 of the 1,344 records judged there miss. 43 are scan links,
-which cross the die (up to 829.0 ps in shift at SS), 4 are the setup of
-``xi_req_valid`` (up to 171.7 ps) and 42 are hold windows of the write bus,
-result and crossbar ports (up to 27.5 ps).
+in *Tile port budgets*, section Measured in the eight placements. In the
+rebuild run 89 of the 1,344 records judged there miss. 43 are scan links,
+which cross the die (up to 830.1 ps in shift at SS), 4 are the setup of
+``xi_req_valid`` (up to 172.8 ps) and 42 are hold windows of the write bus,
+result and crossbar ports (up to 27.4 ps).
 
 The tile's view against flat timing
 -----------------------------------
@@ -403,9 +380,9 @@ The tile's view against flat timing
 The top is signed off with each tile by its timing view, so ``make
 compare-views`` times the top both ways and compares them at every tile pin
 of the best and the worst placement by the flat run's budget margins
-(``u_tile_6`` at -24.4 ps and ``u_tile_0`` at -428.5 ps). It fails where the
+(``u_tile_6`` at -23.4 ps and ``u_tile_0`` at -416.2 ps). It fails where the
 view is more optimistic about hold than the tile's 10 ps hold margin covers.
-On the fifth pass it fails on all eight hold-side rows, so this is an open
+In the rebuild run it fails on all eight hold-side rows, so this is an open
 failure of the hand-off, not a caveat. The figures are the worst optimism of
 the view over the tile's pins, in ps.
 
@@ -418,8 +395,8 @@ the view over the tile's pins, in ps.
      - ``u_tile_6``, SS / FF
      - Judged
    * - hold
-     - 24.2 / 25.1 (``xi_rsp_data[13]``)
-     - 32.7 / 30.6 (``xi_rsp_valid``)
+     - 24.3 / 25.2 (``xi_rsp_data[13]``)
+     - 32.8 / 30.6 (``xi_rsp_valid``)
      - fails at every corner and placement, against 10 ps
    * - clock to output, early
      - 29.7 / 16.8 (``xi_req_valid``)
@@ -427,24 +404,24 @@ the view over the tile's pins, in ps.
      - fails at every corner and placement, against 10 ps
    * - setup
      - 65.0 (``xi_rsp_data[119]``) / 41.4 (``xi_rsp_data[127]``)
-     - 68.0 / 40.8 (``wr_data[69]``)
+     - 68.1 / 40.9 (``wr_data[69]``)
      - not judged
    * - clock to output, late
-     - 16.1 / 21.8 (``rs_data[27]``)
-     - 8.7 / 14.0 (``scan_out[4]``)
+     - 16.2 / 22.0 (``rs_data[27]``)
+     - 8.6 / 13.9 (``scan_out[4]``)
      - not judged
 
 Two causes are known. ``write_timing_model`` fills each arc with the late
 arrival, so the early clock-to-output reads late (the cells' pin-capacitance
 ranges alone give up to 18 ps of early-late spread at FF). The top also
 derates its own delay arcs but not the views' check arcs. The setup and late
-clock-to-output optimism was not traced on this pass. On the fourth pass an
+clock-to-output optimism was not traced. On the fourth pass an
 early view per corner, read with ``read_liberty -min`` on a scratch copy,
 brought 7 of the 8 failing rows within the margin. Sign-off's settings have
 no key for a block's early library, so it is not in the flow.
 
 Flat timing, which does not use the views, finds every hold path across a
-tile boundary positive (worst 16.4 ps at FF, ``u_tile_2/xt_rsp_data[71]``
+tile boundary positive (worst 16.9 ps at FF, ``u_tile_2/xt_rsp_data[71]``
 into the crossbar). The chip need not time inside ``fme_top``, but any flow
 that times the top against the tile views should add the figures above to
 its hold margin at the tile pins, or time the top flat as ``make
@@ -462,7 +439,7 @@ sign-off's, and "without buffers" leaves out buffers and tie cells.
 
    * - Item
      - Estimate
-     - Fifth pass
+     - Rebuild run
    * - SRAMs and register files
      - 7 a tile, 56 in all
      - 6 a tile (four 256x128 bank SRAMs, one 256x32 queue, one 64x64
@@ -472,7 +449,7 @@ sign-off's, and "without buffers" leaves out buffers and tie cells.
      - 27,549 at synthesis, 25,390 without buffers, 31,016 placed
    * - top cells of its own
      - about 16,000
-     - 28,145 at synthesis, 25,166 without buffers, 52,529 placed
+     - 28,145 at synthesis, 25,166 without buffers, 52,720 placed
    * - cells in all
      - about 200,000
      - 228,286 without buffers (25,166 + 8 x 25,390)
@@ -484,17 +461,16 @@ What was not checked
   routed against, and the GDS was checked only by sign-off at each level and
   by the merge check above.
 - The handed-off SDCs were not read back into a fresh session with the
-  handed-off netlists and SPEF on this pass, so there is no figure showing
+  handed-off netlists and SPEF in the rebuild run, so there is no figure showing
   that they reproduce sign-off's slack.
 - The top's timing view was not compared with flat timing, only the tile's.
   Nor were the typical views, since flat timing runs at SS and FF only.
 - The timing views are written in func mode. Scan shift at 10 ns was timed
   by sign-off and flat timing, not through the views.
-- Flat timing gave no through-bus figure apart from ``thru_in`` setup, and
-  it counted the top's port budgets from all registers rather than the top's
-  own.
+- Flat timing gives no through-bus figure apart from the worst top-level
+  setup path, which is a ``thru_in`` input.
 - No IR drop was run with the chip's own bumps, and none dynamically.
 - The SRAM cells are empty in the GDS, and their timing and power come from
   the kit's typical-only views and the estimates above.
-- The cell ECO stage on the routed top (``flow/eco_cells.tcl``) came after
-  this pass. Nothing here was measured on its output.
+- The whole-design mean clock arrival over every register was not measured
+  in the rebuild run.

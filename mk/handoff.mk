@@ -38,6 +38,15 @@ $(1): $(2)
 	cp $$< $$@
 endef
 
+# From a clean checkout, each level's sign-off run makes the netlist and
+# parasitics handed off. Order-only, so that an existing run is taken as it is.
+HANDOFF_TILE_RUN := $(HANDOFF_TILE_SIGNOFF)/layout/final.v $(foreach process,SS TT FF,$(HANDOFF_TILE_SIGNOFF)/parasitics/$(process).spef)
+HANDOFF_TOP_RUN := $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(foreach process,SS TT FF,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(process).spef)
+$(HANDOFF_TILE_RUN) &: | $(HANDOFF_TILE_BUILD)/9_final.odb $(HANDOFF_TILE_VIEWS)
+	signoff run signoff/fme_tile.toml --out $(HANDOFF_TILE_SIGNOFF)
+$(HANDOFF_TOP_RUN) &: | $(HANDOFF_TOP_BUILD)/9_final.odb $(HANDOFF_TILE_RUN)
+	signoff run signoff/fme_top.toml --out $(HANDOFF_TOP_SIGNOFF)
+
 # tile: layout, views and netlist as built, parasitics as sign-off extracted them
 $(eval $(call handoff_copy,$(HANDOFF)/fme_tile/fme_tile.gds,$(HANDOFF_TILE_BUILD)/9_final.gds))
 $(foreach view,$(HANDOFF_TILE_VIEWS),$(eval $(call handoff_copy,$(HANDOFF)/fme_tile/$(notdir $(view)),$(view))))

@@ -193,10 +193,19 @@ once the run reaches clock tree synthesis and routing.
      - 0
      - 0 router violations
      - 19,278 die; the 18 sign-off figures equal the fifth full pass's
+   * - rebuild from an empty build folder (``runs/rebuild_pass.rst``)
+     - fme_top
+     - whole flow at commit ``27df97f`` with the cell ECO, ``signoff run --record`` and ``--release``
+     - +7.5 (sign-off)
+     - 0
+     - +0.2 (sign-off, FF)
+     - 0
+     - 0 router violations
+     - 227,050 die; release 1.0 (``runs/release_1_0.rst``)
 
 The records: ``sizing.rst``, ``first_placement.rst``, ``third_full_pass.rst``,
 ``fourth_full_pass.rst``, ``fifth_full_pass.rst``, ``cell_eco_pass.rst``, ``handoff_fifth_pass.rst``,
-``rebuild_pass.rst``,
+``rebuild_pass.rst``, ``release_1_0.rst``,
 ``second_placement.rst``, ``first_full_pass.rst`` and
 ``second_full_pass.rst``.
 
