@@ -12,6 +12,11 @@ three of the project's own scripts fail (flat timing, the tile's views
 against flat timing, and the clock-wire check), and each stands in
 ``signoff/pending`` with its figure.
 
+The tag ``release-1.0`` is on commit ``8be7288``. ``make handoff
+HANDOFF_RUN="rebuild"`` was run again on that commit with a clean working
+tree, and its manifest names the commit and ends ``HANDOFF MANIFEST PASS``.
+CI (``.ci/run``) on a clean clone of the commit passed in 6 min 5 s.
+
 Verdicts
 --------
 
