@@ -202,10 +202,19 @@ once the run reaches clock tree synthesis and routing.
      - 0
      - 0 router violations
      - 227,050 die; release 1.0 (``runs/release_1_0.rst``)
+   * - tile hold margin probes (``runs/view_margin_probe.rst``)
+     - fme_tile
+     - global route, at a global hold margin of 40 ps (stopped, RSZ-0060) and with 35 ps more hold in the port budgets
+     - +258 (port probe)
+     - 0
+     - +10 (flow)
+     - 0
+     -
+     - 10,552 design area (port probe), against 10,525
 
 The records: ``sizing.rst``, ``first_placement.rst``, ``third_full_pass.rst``,
 ``fourth_full_pass.rst``, ``fifth_full_pass.rst``, ``cell_eco_pass.rst``, ``handoff_fifth_pass.rst``,
-``rebuild_pass.rst``, ``release_1_0.rst``,
+``rebuild_pass.rst``, ``release_1_0.rst``, ``view_margin_probe.rst``,
 ``second_placement.rst``, ``first_full_pass.rst`` and
 ``second_full_pass.rst``.
 
