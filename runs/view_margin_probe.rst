@@ -46,11 +46,17 @@ setup at global route        met         met (+258 ps worst)
 ===========================  ==========  ==================
 
 The cost is 438 more hold buffers and 0.3% of area, with routing and setup
-unchanged at global route. This is the basis for the next attempt on the
-view comparison: the same change in the tile's SDC and in the windows of
-its sign-off configuration, a rebuild of the tile and then of the top on
-its new views, and ``scripts/compare_views.py`` judging each pin against
-the hold margin that its budget keeps (10 ps plus the 35 ps) rather than
-the flow's 10 ps alone. It takes a full rebuild of both levels (about five
-hours and a quarter) and their sign-off, and was not started in the time
-left before this record.
+unchanged at global route.
+
+This margin alone does not close the comparison. The top times its side of
+each tile pin through the view, so its hold repair aims at the view's arcs,
+and a view written from this tile would be as optimistic as before by the
+same 30 ps or so. The extra 35 ps at the pins covers that optimism only if
+the view states it, for example by writing the views from an SDC that
+carries the port hold margin as extra hold uncertainty, so that the arcs
+are pessimistic by at least the measured optimism. What the probe settles
+is that the tile can carry such a margin at its pins for a small cost. The
+next attempt needs that view change, the budget change in the tile's SDC
+and sign-off windows, and a rebuild of both levels (about five hours and a
+quarter) with their sign-off. It was not started in the time left before
+this record.
