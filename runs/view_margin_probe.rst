@@ -55,7 +55,20 @@ same 30 ps or so. The extra 35 ps at the pins covers that optimism only if
 the view states it, for example by writing the views from an SDC that
 carries the port hold margin as extra hold uncertainty, so that the arcs
 are pessimistic by at least the measured optimism. What the probe settles
-is that the tile can carry such a margin at its pins for a small cost. The
+is that the tile can carry such a margin at its pins for a small cost.
+
+Whether ``write_timing_model`` can state such a margin was tried on the
+routed tile of the rebuild run, in scratch sessions at the fast corner that
+wrote to a scratch folder. A view written from the tile's view SDC with the
+hold uncertainty raised from 8 to 43 ps, and one written with
+``set_timing_derate -late 0.90`` added, were both byte for byte the same as
+the view from the unchanged SDC, so the command takes neither into its
+arcs. The remaining way is a step after it that adds the measured optimism
+to the fast view's hold arcs and takes it off its clock-to-output arcs, as
+a generated file with its generator. The top would then read about 16 ps
+of hold missing at the tile pins at FF, since flat timing finds +16.9 ps
+there and the views would be pessimistic by some 33 ps, and would need a
+hold ECO at those pins. The
 next attempt needs that view change, the budget change in the tile's SDC
 and sign-off windows, and a rebuild of both levels (about five hours and a
 quarter) with their sign-off. It was not started in the time left before
