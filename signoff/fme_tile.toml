@@ -45,11 +45,54 @@ reason = "chains are stitched by the flow after placement"
 
 # port budgets, against the mean clock arrival at the tile's registers
 # (derived in the tile's port budget note: setup from rows 0 and 3, hold
-# from rows 1 and 2)
+# from rows 1 and 2). The outside takes 48% of the mode's clock period:
+# 4.8 ns of the 10 ns scan shift clock, which the top's chain links from
+# its south edge need, and 0.6 ns of the core clock in func mode. The
+# entries by name come first, since in func mode they narrow the window
+# that the "*" entry after them gives every port.
 [[timing.port]]
-name = "*"
+name = "x*"
+modes = ["func"]
 input_ns = [0.0, 0.6]
 output_ns = [-0.035, 0.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "w*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [-0.035, 0.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "r*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [-0.035, 0.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [-0.035, 0.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.8]
+output_ns = [-0.035, 4.8]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
