@@ -114,9 +114,14 @@ The same figures serve every interface, so every signal port carries them
      - -0.035, 0.6
 
 Each input is driven by ``BUFx2_ASAP7_75t_L`` and each output loaded with
-5 fF, as at the top. The constraints of the tile give these figures exactly
-(in ps) in both modes, and at 10 ns in shift mode they hold with a wide
-margin. The tile's flow adds 20 ps of hold margin on its inputs beyond the
+5 fF, as at the top. The maximum delays are the outside's 48% share of the
+mode's clock period: 0.6 ns of the 1.25 ns core clock in func mode, as in
+the table, and 4.8 ns of the 10 ns clock of scan shift, where the top's
+chain links from its south edge to the northern tiles take up to 1.5 ns.
+The tile's constraints compute them from the mode's period
+(``constraints/fme_tile/budgets.sdc``), and its sign-off configuration
+states them with one entry for every port and mode (4.8 ns) and entries by
+name that narrow func mode to the table's figures. The tile's flow adds 20 ps of hold margin on its inputs beyond the
 0 ps minimum, because with both corners loaded its reference register is not
 the one that sign-off picks at a single corner.
 
@@ -480,8 +485,10 @@ face is 49.9 to 81.5 ps at SS and 36.5 to 46.8 ps at FF, against the 30 ps
 that the budgets rest on (fifth full pass: 48.7 to 82.2 and 34.2 to 47.5
 ps). It is worst at ``u_tile_0`` and ``u_tile_1``, where the crossbar's
 response registers clock ahead of the tile's lane registers. So the budgets
-still do not describe the placements, and 89 of the 1,344 group records
-miss their windows:
+still do not describe the placements. With the windows of the table above
+(scan shift at 4.8 ns, commit ``1064602``), 55 of the 1,344 group records
+miss, judged by ``make flat-timing`` on the rebuild run's sign-off netlists
+and parasitics; with the earlier 0.6 ns window in both modes, 89 missed:
 
 .. list-table::
    :header-rows: 1
@@ -490,13 +497,13 @@ miss their windows:
      - Check
      - Records missing
      - Worst (ps)
-   * - ``scan_out``, ``scan_in``
+   * - ``scan_in``, ``scan_out``
      - setup
-     - 21, 22
-     - -830.1, -806.9 (shift, SS)
+     - 6, 5 (func only; 22 and 21 with shift at 0.6 ns)
+     - -416.2, -320.8 (func, SS)
    * - ``xi_req_valid``
      - output setup
-     - 4
+     - 2 (func only; 4 with shift at 0.6 ns)
      - -172.8 (``u_tile_3``, func, SS)
    * - ``xt_rsp_data``, ``rs_data``, ``rs_last``
      - output hold
@@ -516,8 +523,9 @@ miss setup on one endpoint only: by 33.1 ps at SS in func, from the top's
 ``scan_in[6]`` to a scan input in ``u_tile_0``, which the top's sign-off
 reads at +23.3 ps through the tile's view.
 
-The scan ports miss their windows, which are the tile's core-period
-budgets, because their chains start and end at the die's south edge, so
-the links of the northern tiles cross the die.
-They carry traffic only in scan shift, where the clock period is 10 ns and
-the scan ports keep over 4.6 ns of setup slack in the top's sign-off.
+The scan ports' chains start and end at the die's south edge, so the links
+of the northern tiles cross the die: they reach the tile pins up to 1.02 ns
+after the edge at SS. In scan shift, at 10 ns, that is well inside the 4.8 ns
+window. In func mode, where the scan ports carry nothing, it is outside the
+0.6 ns window; the scan ports keep over 4.6 ns of setup slack in the top's
+sign-off in shift.

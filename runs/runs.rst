@@ -217,4 +217,12 @@ The records: ``sizing.rst``, ``first_placement.rst``, ``third_full_pass.rst``,
 ``rebuild_pass.rst``, ``release_1_0.rst``, ``view_margin_probe.rst``,
 ``second_placement.rst``, ``first_full_pass.rst`` and
 ``second_full_pass.rst``.
-
+   * - tile rerun for budgets by mode (``runs/budget_modes.rst``)
+     - fme_tile
+     - whole flow at commit ``1064602``, ``signoff run --record`` and ``--release``
+     - +285.2 (sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 0
+     - 0 router violations
+     - layout byte for byte the rebuild run's (GDS and SPEF dates aside)
