@@ -211,12 +211,6 @@ once the run reaches clock tree synthesis and routing.
      - 0
      -
      - 10,552 design area (port probe), against 10,525
-
-The records: ``sizing.rst``, ``first_placement.rst``, ``third_full_pass.rst``,
-``fourth_full_pass.rst``, ``fifth_full_pass.rst``, ``cell_eco_pass.rst``, ``handoff_fifth_pass.rst``,
-``rebuild_pass.rst``, ``release_1_0.rst``, ``view_margin_probe.rst``,
-``second_placement.rst``, ``first_full_pass.rst`` and
-``second_full_pass.rst``.
    * - tile rerun for budgets by mode (``runs/budget_modes.rst``)
      - fme_tile
      - whole flow at commit ``1064602``, ``signoff run --record`` and ``--release``
@@ -226,3 +220,9 @@ The records: ``sizing.rst``, ``first_placement.rst``, ``third_full_pass.rst``,
      - 0
      - 0 router violations
      - layout byte for byte the rebuild run's (GDS and SPEF dates aside)
+
+The records: ``sizing.rst``, ``first_placement.rst``, ``third_full_pass.rst``,
+``fourth_full_pass.rst``, ``fifth_full_pass.rst``, ``cell_eco_pass.rst``, ``handoff_fifth_pass.rst``,
+``rebuild_pass.rst``, ``release_1_0.rst``, ``view_margin_probe.rst``,
+``second_placement.rst``, ``first_full_pass.rst``,
+``second_full_pass.rst`` and ``budget_modes.rst``.
