@@ -179,7 +179,7 @@ build/fme_top/9_final.gds build/fme_top/9_final.def build/fme_top/9_final.v buil
 # tile abstract, one corner a session
 TILE_VIEWS := build/fme_tile/fme_tile.lef $(foreach corner,slow fast typical,build/fme_tile/fme_tile_$(corner).lib build/fme_tile/fme_tile_$(corner).latency)
 
-build/fme_tile/stamps/abstract: build/fme_tile/9_final.odb flow/abstract.tcl constraints/fme_tile/abstract.sdc $(fme_tile_SDC) $(LOAD_FILES) FORCE
+build/fme_tile/stamps/abstract: build/fme_tile/9_final.odb flow/abstract.tcl flow/view_margins.tcl flow/view_margins.py constraints/fme_tile/abstract.sdc $(fme_tile_SDC) $(LOAD_FILES) FORCE
 	$(call stamp,$(THREADS))
 $(TILE_VIEWS) &: build/fme_tile/stamps/abstract
 	rm -f $(TILE_VIEWS)

@@ -72,7 +72,10 @@ or when a file is missing or unaccounted for. On the rebuild run it ended
        M6 in the tile and M1 to M9 at the top.
    * - ``LEVEL_CORNER.lib`` (slow, typical, fast)
      - ``write_timing_model``, one corner a session, from an SDC without a
-       driving cell or derate
+       driving cell or derate; for the tile, ``flow/view_margins.py`` then
+       adds the tile's own derates to the check arcs and lowers each
+       clock-to-output table to the earliest arrival (not yet in the
+       layouts of record)
      - The top's view is written with each tile by its own view at the same
        corner, and with ``test_mode`` held low. Setup and hold arcs are
        scalar, and no input has a slew limit.
@@ -419,6 +422,16 @@ clock-to-output optimism was not traced. On the fourth pass an
 early view per corner, read with ``read_liberty -min`` on a scratch copy,
 brought 7 of the 8 failing rows within the margin. Sign-off's settings have
 no key for a block's early library, so it is not in the flow.
+
+The flow now writes the tile's views with both causes stated: the tile's
+own derates on every check arc, and each clock-to-output table entry
+lowered to the earliest arrival at its load (``flow/view_margins.py``). On
+the release tile that leaves input hold 12.1 ps (SS) and 18.6 ps (FF)
+optimistic at ``xi_rsp_valid`` and early clock-to-output 1.6 ps, while the
+late clock-to-output then reads up to 52.2 ps early
+(``runs/view_margin_probe.rst``). The pins left over the margin are at the
+tile's north end, where up to 35.8 fF of the tile's own wire lies between
+pin and port buffer. The top has not yet been built on these views.
 
 Flat timing, which does not use the views, finds every hold path across a
 tile boundary positive (worst 16.9 ps at FF, ``u_tile_2/xt_rsp_data[71]``

@@ -6,7 +6,9 @@ design_settings
 read_sdc constraints/$design/abstract.sdc
 read_spef $build/9_final.spef
 
-write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
+# The model as write_timing_model writes it; flow/view_margins.py writes the
+# view from it, at the end of this session.
+write_timing_model -library_name ${design}_$corner $build/${design}_${corner}_model.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
 }
@@ -73,3 +75,19 @@ puts [format "abstract: %d boundary registers, mean late clock arrival %.1f ps a
 set fh [open $build/${design}_$corner.latency w]
 puts $fh [format %.1f $latency]
 close $fh
+
+# The margins that the model leaves out (flow/view_margins.tcl), with the
+# outputs taken at each load of the model's tables
+set channel [open $build/${design}_${corner}_model.lib]
+set model [read $channel]
+close $channel
+if {![regexp {lu_table_template\(template_1\)\s*\{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]*)"\)} $model -> loads]} {
+  error "abstract: the model's template_1 is not a table of output load"
+}
+source flow/view_margins.tcl
+view_margin_figures $build/${design}_${corner}_margins.csv [string map {, " "} $loads]
+if {[catch {exec $::env(PYTHON_EXE) flow/view_margins.py --model $build/${design}_${corner}_model.lib \
+      --figures $build/${design}_${corner}_margins.csv --out $build/${design}_$corner.lib} message]} {
+  error "abstract: $message"
+}
+puts $message
