@@ -220,6 +220,15 @@ once the run reaches clock tree synthesis and routing.
      - 0
      - 0 router violations
      - layout byte for byte the rebuild run's (GDS and SPEF dates aside)
+   * - top on the tile views with margins (``runs/view_margin_probe.rst``)
+     - fme_top
+     - global route at commit ``1b960bf``; detailed route started
+     - -0.6 (flow, global route)
+     - -0.74
+     - +12.4 (flow, global route)
+     - 0
+     - not reached
+     - 5,527 hold buffers at the clock tree and 9,902 delay cells at global route (rebuild: 4,809 and 9,448)
 
 The records: ``sizing.rst``, ``first_placement.rst``, ``third_full_pass.rst``,
 ``fourth_full_pass.rst``, ``fifth_full_pass.rst``, ``cell_eco_pass.rst``, ``handoff_fifth_pass.rst``,

@@ -161,3 +161,23 @@ again on the new views, so that its hold repair works from them, before
 the comparison can be judged on a layout. What remains
 for it is the north-end pins' wire: port buffers in the east strip beside
 the bank row, or those pins moved south.
+
+The top on the new views
+------------------------
+
+``make THREADS=8 build/fme_top/7_grt.odb`` at commit ``1b960bf`` wrote the
+views of the rebuild run's tile with the step and built the top on them
+from the floorplan (01:16 to 01:58), then went on into detailed routing.
+
+===========================  ===========  ==============
+at 8 threads                 rebuild run  new views
+===========================  ===========  ==============
+hold buffers, clock tree     4,809        5,527
+delay cells, global route    9,448        9,902
+global route overflow        0            0
+setup at global route        0.0 ps       -0.6 ps (TNS -0.74)
+hold at global route (flow)  +16.5 ps     +12.4 ps
+===========================  ===========  ==============
+
+The views' added hold at the tile pins costs 718 more hold buffers at the
+clock tree and 454 more delay cells at global route.
