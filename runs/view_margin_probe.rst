@@ -154,8 +154,20 @@ placement, and the scan ports' func window widened to 0.95 ns.
   output up to 55.7 ps. Flat timing with the release top: 46 budget
   records missing, 2 of them scan (``u_tile_0 scan_in[6]``, -99.4 ps).
 
-The step is in the flow from this record on; the port buffer move and the
-scan window are not. The layouts of record are still the rebuild run's,
+A second probe on the same side branch (commit ``1415f5a``, 6 threads, to
+global route) gave the north-end pins' buffers a place: the strip blockage
+beside the last bank stops 1.5 um short of the core edge, and the port
+buffers of the 266 pins facing the strip are fenced into that column
+(an exclusive region). After placement they stood within about 16 um of
+their pins (Manhattan: ``rs_data[10]`` 4 um, ``xi_rsp_data[13]`` 16 um,
+against 97 and 73 um in the rebuild run), and after the clock tree the hold buffers that repair
+put on those pins' nets stood beside the pins as well. Global routing
+had no overflow, but the stage stopped in detailed placement after repair
+(``DPL-0036``: 18 of the 303 wire buffers that ``repair_design`` inserted
+could not be placed). Where they were put was not read.
+
+The step is in the flow from this record on; the port buffer move, the
+scan window and the fence are not. The layouts of record are still the rebuild run's,
 and their views were written without the step, so the top must be built
 again on the new views, so that its hold repair works from them, before
 the comparison can be judged on a layout. What remains
