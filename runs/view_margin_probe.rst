@@ -160,7 +160,7 @@ beside the last bank stops 1.5 um short of the core edge, and the port
 buffers of the 266 pins facing the strip are fenced into that column
 (an exclusive region). After placement they stood within about 16 um of
 their pins (Manhattan: ``rs_data[10]`` 4 um, ``xi_rsp_data[13]`` 16 um,
-against 97 and 73 um in the rebuild run), and after the clock tree the hold buffers that repair
+against 97 and 77 um in the rebuild run), and after the clock tree the hold buffers that repair
 put on those pins' nets stood beside the pins as well. Global routing
 had no overflow, but the stage stopped in detailed placement after repair
 (``DPL-0036``: 18 of the 303 wire buffers that ``repair_design`` inserted
