@@ -222,7 +222,7 @@ once the run reaches clock tree synthesis and routing.
      - layout byte for byte the rebuild run's (GDS and SPEF dates aside)
    * - top on the tile views with margins (``runs/view_margin_probe.rst``)
      - fme_top
-     - global route at commit ``1b960bf``; detailed route started
+     - global route at commit ``1b960bf``; detailed route stopped in its second pass (2,137 violations) at the session's end
      - -0.6 (flow, global route)
      - -0.74
      - +12.4 (flow, global route)

@@ -179,7 +179,9 @@ The top on the new views
 
 ``make THREADS=8 build/fme_top/7_grt.odb`` at commit ``1b960bf`` wrote the
 views of the rebuild run's tile with the step and built the top on them
-from the floorplan (01:16 to 01:58), then went on into detailed routing.
+from the floorplan (01:16 to 01:58). Detailed routing, started at 01:58,
+was stopped in its second pass (2,137 violations) at the end of the
+session; it runs again from the global-route database.
 
 ===========================  ===========  ==============
 at 8 threads                 rebuild run  new views
