@@ -24,7 +24,8 @@
 # - Other registers over ECO_CLOCK_SLEW_PIN ps get a clock buffer
 #   (ECO_CLOCK_BUFFER) at their centre.
 # - Signal pins over ECO_SLEW_LIMIT ps get a buffer (ECO_SLEW_BUFFER) at
-#   their centre, driving them alone.
+#   their centre, driving them alone. A clock buffer whose input is over
+#   that limit moves along its wire, with delay buffers in its old place.
 # - Cells on paths under ECO_SETUP_MARGIN ps at the slow corner go to a
 #   faster flavour.
 # - Each endpoint under ECO_CELL_HOLD_MARGIN ps of hold at either corner
@@ -254,6 +255,33 @@ if {$::env(ECO_CLOCK_LEAF_BUFFER) ne ""} {
   }
 }
 
+# Stronger leaves go in now, so that the timing below holds their earlier
+# clock and their registers' slews are read again: in the first run on the
+# views with margins the thru stage's valid register got a clock buffer of
+# its own although the stronger leaf alone left it at 53.9 ps, and the
+# buffer took it to 76.2 ps from the mean against the 62.5 ps window.
+dict for {name leaf} $leaf_resizes {
+  puts "eco: leaf buffer $name: [[$leaf getMaster] getName] becomes $::env(ECO_CLOCK_LEAF_BUFFER)"
+  set master [[ord::get_db] findMaster $::env(ECO_CLOCK_LEAF_BUFFER)]
+  if {$master eq "NULL"} { error "eco: ECO_CLOCK_LEAF_BUFFER names no cell" }
+  $leaf swapMaster $master
+}
+set kept {}
+foreach item $clock_buffers {
+  lassign $item net members cx cy
+  if {[dict exists $leaf_resizes [[[$net getFirstOutput] getInst] getName]]} {
+    set members [lmap iterm $members {
+      if {[pin_slew $iterm] <= $::env(ECO_CLOCK_SLEW_PIN)} continue
+      set iterm
+    }]
+    if {![llength $members]} continue
+    lassign [centre $members] cx cy
+  }
+  lappend kept [list $net $members $cx $cy]
+}
+puts "eco: [expr {[llength $clock_buffers] - [llength $kept]}] of [llength $clock_buffers] clock buffers left out below stronger leaves"
+set clock_buffers $kept
+
 # Clock shifts that the tree edits bring, per register CLK pin, in ps: a
 # positive shift makes the register's clock earlier.
 set clock_shift [dict create]
@@ -277,25 +305,62 @@ foreach item $clock_buffers {
     dict set either_way [sta_pin $iterm] 1
   }
 }
-# A stronger leaf buffer makes the clock of every register below it earlier
-# by about ECO_CLOCK_LEAF_SHIFT ps (21 ps at the slow corner in the case
-# above), those behind a new clock buffer included.
-dict for {name leaf} $leaf_resizes {
-  set net [eco_output_net $leaf]
-  set below {}
+# Clock buffers at the far end of a long unrepeated clock wire, whose input
+# reads over ECO_SLEW_LIMIT ps, move towards their driver until the wire
+# ahead of them would give ECO_CLOCK_WIRE_SLEW ps, slew and Elmore delay of
+# a wire taken as growing with the square of its length. The delay their
+# branch no longer sees, in the wire and in the buffer's own slow input
+# (its delay beyond ECO_CLOCK_DELAY_PS), goes back as delay buffers
+# (CTS_DELAY_BUFFER, ECO_CLOCK_DELAY_PS each at the slow corner) at the old
+# place, and the registers below count as moving by ECO_CLOCK_BUFFER_SHIFT
+# either way. The first run on the views with margins ended with 217 um of
+# wire between a leaf buffer and the delay buffer of a crossbar clock gate
+# (369.7 ps at the slow corner).
+proc registers_below {net} {
+  set found {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} { lappend below $iterm }
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} { lappend found $iterm; continue }
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} continue
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[registers_below [$out getNet]] }
+    }
   }
-  foreach item $clock_buffers {
-    lassign $item buffered members
-    if {[$buffered getName] eq [$net getName]} { lappend below {*}$members }
+  return $found
+}
+set wire_moves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set slew [pin_slew $input]
+  if {$slew <= $::env(ECO_SLEW_LIMIT)} continue
+  set driver [$net getFirstOutput]
+  set driver_slew [pin_slew $driver]
+  set wire [expr {[get_property [sta_pin $input] arrival_max_rise] - [get_property [sta_pin $driver] arrival_max_rise]}]
+  set delay [expr {[get_property [sta_pin [$inst findITerm Y]] arrival_max_rise] - [get_property [sta_pin $input] arrival_max_rise]}]
+  if {$driver_slew >= $::env(ECO_CLOCK_WIRE_SLEW)} {
+    error "eco: [[$driver getInst] getName] drives [$net getName] at $driver_slew ps, over ECO_CLOCK_WIRE_SLEW"
   }
+  set share [expr {($::env(ECO_CLOCK_WIRE_SLEW) - $driver_slew) / ($slew - $driver_slew)}]
+  set fraction [expr {sqrt($share)}]
+  set saved [expr {$wire * (1 - $share - (1 - $fraction) ** 2) + max($delay - $::env(ECO_CLOCK_DELAY_PS), 0.0) * (1 - $share)}]
+  set count [expr {round($saved / $::env(ECO_CLOCK_DELAY_PS))}]
+  lassign [[$driver getInst] getLocation] dx dy
+  lassign [$inst getLocation] x y
+  set nx [expr {round($dx + $fraction * ($x - $dx))}]
+  set ny [expr {round($dy + $fraction * ($y - $dy))}]
+  lappend wire_moves [list $inst $nx $ny $x $y $count $slew $wire $saved]
+  set below [registers_below [[$inst findITerm Y] getNet]]
   foreach iterm $below {
-    set pin [sta_pin $iterm]
-    set shift $::env(ECO_CLOCK_LEAF_SHIFT)
-    if {[dict exists $clock_shift $pin]} { set shift [expr {max($shift, [dict get $clock_shift $pin])}] }
-    dict set clock_shift $pin $shift
+    dict set clock_shift [sta_pin $iterm] $::env(ECO_CLOCK_BUFFER_SHIFT)
+    dict set either_way [sta_pin $iterm] 1
   }
+  puts [format "eco: clock buffer %s: %.1f ps of slew after %.1f ps of wire from %s; %d registers below" \
+    [$inst getName] $slew $wire [[$driver getInst] getName] [llength $below]]
 }
 puts "eco: [dict size $clock_shift] register clocks move with the tree edits"
 set db [ord::get_db]
@@ -463,10 +528,6 @@ foreach move $clock_moves {
 }
 
 dict for {name leaf} $leaf_resizes {
-  puts "eco: leaf buffer $name: [[$leaf getMaster] getName] becomes $::env(ECO_CLOCK_LEAF_BUFFER)"
-  set master [$db findMaster $::env(ECO_CLOCK_LEAF_BUFFER)]
-  if {$master eq "NULL"} { error "eco: ECO_CLOCK_LEAF_BUFFER names no cell" }
-  $leaf swapMaster $master
   lappend cells $leaf
   foreach iterm [$leaf getITerms] {
     if {[$iterm getNet] ne "NULL" && [$iterm getNet] ni $changed_nets && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -475,6 +536,31 @@ dict for {name leaf} $leaf_resizes {
   }
 }
 
+set count 0
+foreach move $wire_moves {
+  lassign $move inst nx ny x y delays slew wire saved
+  puts [format "eco: clock buffer %s moves from (%.1f, %.1f) to (%.1f, %.1f), with %d delay buffers at its old place for about %.1f ps" \
+    [$inst getName] [eco_um $x] [eco_um $y] [eco_um $nx] [eco_um $ny] $delays $saved]
+  $inst setLocation $nx $ny
+  lappend cells $inst
+  lappend changed_nets [[$inst findITerm A] getNet]
+  set net [[$inst findITerm Y] getNet]
+  lappend changed_nets $net
+  for {set i 0} {$i < $delays} {incr i} {
+    set loads [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      sta_pin $iterm
+    }]
+    set buffer [insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net [get_nets -of_objects [lindex $loads 0]] \
+      -load_pins $loads -location [list [eco_um $x] [eco_um $y]] \
+      -buffer_name eco_clock_delay_$count -net_name eco_clock_delay_net_$count]
+    set net [eco_output_net [sta::sta_to_db_inst $buffer]]
+    $net setSigType CLOCK
+    lappend cells [sta::sta_to_db_inst $buffer]
+    lappend changed_nets $net
+    incr count
+  }
+}
 set count 0
 foreach item $clock_buffers {
   lassign $item net members cx cy
@@ -518,7 +604,7 @@ foreach step $plan {
   lappend changed_nets [eco_output_net $new]
   incr count
 }
-puts "eco: [llength $clock_moves] clock buffers moved, [dict size $leaf_resizes] leaf buffers made stronger, [llength $clock_buffers] clock buffers and [llength $slew_buffers] slew buffers inserted, $swapped_total cells swapped faster for setup, $count delay cells inserted for hold"
+puts "eco: [llength $clock_moves] clock buffers moved to their registers, [llength $wire_moves] along their wire, [dict size $leaf_resizes] leaf buffers made stronger, [llength $clock_buffers] clock buffers and [llength $slew_buffers] slew buffers inserted, $swapped_total cells swapped faster for setup, $count delay cells inserted for hold"
 if {![llength $cells]} {
   error "eco: nothing to change; the stage expects a fault to repair"
 }

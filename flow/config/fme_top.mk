@@ -117,10 +117,16 @@ ECO_CLEAR_WIRES := all
 # A port register of clock ECO_PORT_CLOCK that a new clock buffer would take
 # over ECO_PORT_SKEW_LIMIT ps from the mean clock arrival (sign-off's port
 # window is 5% of the period, 62.5 ps; 10 ps are kept for the new route) gets
-# a stronger leaf buffer as well, which makes every register below that leaf
-# about ECO_CLOCK_LEAF_SHIFT ps earlier (21 ps measured at the slow corner).
+# a stronger leaf buffer, and registers that the stronger leaf brings
+# under ECO_CLOCK_SLEW_PIN keep no buffer of their own.
 ECO_PORT_CLOCK := clk
 ECO_PORT_SKIP := test_mode scan_en scan_*
 ECO_PORT_SKEW_LIMIT := 52
 ECO_CLOCK_LEAF_BUFFER := BUFx12f_ASAP7_75t_L
-ECO_CLOCK_LEAF_SHIFT := 25
+# A clock buffer at the end of a long clock wire moves towards its driver
+# until the wire ahead of it gives about ECO_CLOCK_WIRE_SLEW ps at the slow
+# corner (70 ps under the slew limit, for the square-law model), and delay
+# buffers of ECO_CLOCK_DELAY_PS each (a BUFx4 with a short load, 30.6 ps
+# measured in the top's crossbar delay chain) restore its branch's latency.
+ECO_CLOCK_WIRE_SLEW := 220
+ECO_CLOCK_DELAY_PS := 30
