@@ -231,6 +231,7 @@ proc port_registers {} {
 # ECO_CLOCK_BUFFER_SHIFT is that delay); a BUFx12f leaf in place of the
 # BUFx8 brought it to 52.4 ps in the flow's timing of that database.
 set leaf_resizes [dict create]
+set late_ports [dict create]
 if {$::env(ECO_CLOCK_LEAF_BUFFER) ne ""} {
   set ports_regs [port_registers]
   puts "eco: [dict size $ports_regs] port registers"
@@ -251,15 +252,18 @@ if {$::env(ECO_CLOCK_LEAF_BUFFER) ne ""} {
       puts [format "eco: port register %s stands %.1f ps from the mean clock arrival; its leaf buffer %s becomes a %s" \
         [$inst getName] $offset [$leaf getName] $::env(ECO_CLOCK_LEAF_BUFFER)]
       dict set leaf_resizes [$leaf getName] $leaf
+      dict set late_ports [$inst getName] 1
     }
   }
 }
 
 # Stronger leaves go in now, so that the timing below holds their earlier
-# clock and their registers' slews are read again: in the first run on the
-# views with margins the thru stage's valid register got a clock buffer of
-# its own although the stronger leaf alone left it at 53.9 ps, and the
-# buffer took it to 76.2 ps from the mean against the 62.5 ps window.
+# clock and the late port registers' slews are read again: in the first run
+# on the views with margins the thru stage's valid register got a clock
+# buffer of its own although the stronger leaf alone left it at 53.9 ps, and
+# the buffer took it to 76.2 ps from the mean against the 62.5 ps window.
+# Other registers keep their buffers: one that the stronger leaf left at
+# 62.0 ps, 75 um from it, read 62.7 ps at TT once routed again.
 dict for {name leaf} $leaf_resizes {
   puts "eco: leaf buffer $name: [[$leaf getMaster] getName] becomes $::env(ECO_CLOCK_LEAF_BUFFER)"
   set master [[ord::get_db] findMaster $::env(ECO_CLOCK_LEAF_BUFFER)]
@@ -271,7 +275,7 @@ foreach item $clock_buffers {
   lassign $item net members cx cy
   if {[dict exists $leaf_resizes [[[$net getFirstOutput] getInst] getName]]} {
     set members [lmap iterm $members {
-      if {[pin_slew $iterm] <= $::env(ECO_CLOCK_SLEW_PIN)} continue
+      if {[dict exists $late_ports [[$iterm getInst] getName]] && [pin_slew $iterm] <= $::env(ECO_CLOCK_SLEW_PIN)} continue
       set iterm
     }]
     if {![llength $members]} continue
@@ -279,7 +283,7 @@ foreach item $clock_buffers {
   }
   lappend kept [list $net $members $cx $cy]
 }
-puts "eco: [expr {[llength $clock_buffers] - [llength $kept]}] of [llength $clock_buffers] clock buffers left out below stronger leaves"
+puts "eco: [expr {[llength $clock_buffers] - [llength $kept]}] of [llength $clock_buffers] clock buffers left out for late port registers"
 set clock_buffers $kept
 
 # Clock shifts that the tree edits bring, per register CLK pin, in ps: a

@@ -117,8 +117,8 @@ ECO_CLEAR_WIRES := all
 # A port register of clock ECO_PORT_CLOCK that a new clock buffer would take
 # over ECO_PORT_SKEW_LIMIT ps from the mean clock arrival (sign-off's port
 # window is 5% of the period, 62.5 ps; 10 ps are kept for the new route) gets
-# a stronger leaf buffer, and registers that the stronger leaf brings
-# under ECO_CLOCK_SLEW_PIN keep no buffer of their own.
+# a stronger leaf buffer, and keeps no buffer of its own if the stronger
+# leaf brings it under ECO_CLOCK_SLEW_PIN.
 ECO_PORT_CLOCK := clk
 ECO_PORT_SKIP := test_mode scan_en scan_*
 ECO_PORT_SKEW_LIMIT := 52
