@@ -238,6 +238,24 @@ once the run reaches clock tree synthesis and routing.
      - 0
      - 0 router violations
      - port skew 76.2 ps at ``u_thru_3/out_valid``; 1 clock pin at 369.7 ps of slew; cell area 7,039.7 um2
+   * - cell ECO with the new clock rules, first run (``runs/top_clock_eco.rst``)
+     - fme_top
+     - cell ECO and after, at commit ``826e32c``, on the routed database of the run above; ``signoff run --record`` stopped after clocks failed
+     - +11.0 (flow, SS)
+     - 0
+     - +6.1 (flow, FF)
+     - 0
+     - 0 router violations
+     - clock slew 62.7 ps at TT on ``u_row_3/bus_out_data[127]``; electrical, slack and port skew pass
+   * - cell ECO with the new clock rules, second run (``runs/top_clock_eco.rst``)
+     - fme_top
+     - cell ECO and after, at commit ``2b37d33``, ``signoff run --record``: ``SIGNOFF PASS``
+     - +6.9 (sign-off)
+     - 0
+     - +4.7 (sign-off, FF)
+     - 0
+     - 0 router violations
+     - port skew 39.4 ps, clock slew 54.9 ps at TT; cell area 7,057.2 um2
    * - tile of the side branch ``next`` (``runs/clock_wires_probe.rst``)
      - fme_tile
      - whole flow with the fenced port-buffer column and 20 um clock leaves, ``signoff run`` not recorded: ``SIGNOFF FAIL`` (clocks, electrical, record)
@@ -262,4 +280,4 @@ The records: ``sizing.rst``, ``first_placement.rst``, ``third_full_pass.rst``,
 ``rebuild_pass.rst``, ``release_1_0.rst``, ``view_margin_probe.rst``,
 ``second_placement.rst``, ``first_full_pass.rst``,
 ``second_full_pass.rst``, ``budget_modes.rst``, ``clock_wires_probe.rst``
-and ``top_views_pass.rst``.
+``top_views_pass.rst`` and ``top_clock_eco.rst``.

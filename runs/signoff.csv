@@ -23,16 +23,16 @@ fme_top,bench_dims_per_cycle_noabort,26.3
 fme_top,bench_dims_per_cycle_noabort_span_cycles,32026
 fme_top,bench_dims_per_cycle_span_cycles,30678
 fme_top,bench_thru_latency_cycles,3
-fme_top,cell_area_um2,7039.73
+fme_top,cell_area_um2,7057.23
 fme_top,core_area_um2,224854
 fme_top,die_area_um2,227050
 fme_top,excepted_endpoints,438
 fme_top,exceptions,11
-fme_top,hold_slack_ns,0.00598
+fme_top,hold_slack_ns,0.004662
 fme_top,max_delays_ns,1.25
 fme_top,period_ns,1.25
-fme_top,power_mw,361.865
-fme_top,setup_slack_ns,0.006092
+fme_top,power_mw,361.867
+fme_top,setup_slack_ns,0.006892
 fme_top,synth_cells,28145
 fme_top,timed_endpoints,35907
-fme_top,wire_length_um,1.1215e+06
+fme_top,wire_length_um,1.12167e+06
