@@ -279,5 +279,5 @@ The records: ``sizing.rst``, ``first_placement.rst``, ``third_full_pass.rst``,
 ``fourth_full_pass.rst``, ``fifth_full_pass.rst``, ``cell_eco_pass.rst``, ``handoff_fifth_pass.rst``,
 ``rebuild_pass.rst``, ``release_1_0.rst``, ``view_margin_probe.rst``,
 ``second_placement.rst``, ``first_full_pass.rst``,
-``second_full_pass.rst``, ``budget_modes.rst``, ``clock_wires_probe.rst``
+``second_full_pass.rst``, ``budget_modes.rst``, ``clock_wires_probe.rst``,
 ``top_views_pass.rst`` and ``top_clock_eco.rst``.
