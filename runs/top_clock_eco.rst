@@ -106,7 +106,7 @@ Sign-off
 --------
 
 ``signoff run signoff/fme_top.toml --record -j 8`` (``build/signoff/fme_top``,
-about 4,900 s)::
+about 5,000 s)::
 
     SIGNOFF PASS fme_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
