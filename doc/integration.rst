@@ -223,7 +223,7 @@ Resets
 
 ``rst_n`` and ``preset_n`` are asynchronous at the pins and enter two-flop
 synchronizers. The interface specification gives their minimum low times,
-16 ``clk`` cycles and 4 ``pclk`` cycles, and both clocks must run while
+24 ``clk`` cycles and 4 ``pclk`` cycles, and both clocks must run while
 either is low. The SDC bounds both pins to one core period without a hold
 check, and holds them inactive in scan shift, where ``test_mode`` bypasses
 the synchronizers. The through-bus has no reset.

@@ -297,8 +297,8 @@ Ordering
      - Neither waits for the other. A ``CTRL`` read returns the new value from
        the next access on. ``STATUS.READY`` reads 0 from the access after the
        write until the core holds the new value, at most 8 ``pclk`` cycles
-       later. The counters go on changing, and every read returns one whole
-       snapshot.
+       after the write's access phase. The counters go on changing, and
+       every read returns one whole snapshot.
    * - two ``CTRL`` writes before the first has reached the core
      - The core ends with the value written last. It may hold the first one
        for a while.
@@ -314,8 +314,9 @@ Ordering
      - The access completes without wait states, and ``CTRL`` keeps what is
        written. The core receives ``CTRL`` after its reset. ``STATUS.READY``
        reads 0 from 8 ``pclk`` cycles after ``rst_n`` falls until the core
-       holds the configuration again. The counters keep their last snapshot
-       until the first one after the reset, which reads zero.
+       holds the configuration again, at most 12 ``pclk`` cycles after
+       ``rst_n`` rises. The counters keep their last snapshot until the
+       first one after the reset, which reads zero.
    * - ``preset_n`` and a load, a query or a result packet
      - The packet completes. A query header that was accepted before
        ``preset_n`` fell but not yet dispatched waits for the default
@@ -330,20 +331,24 @@ Ordering
 
 A load header is accepted only when no query is in flight: every query
 accepted before it has finished in its tile (its result has reached the
-result collector, and it leaves on ``res`` as back-pressure allows). While a load waits, query headers
-are refused, so the queries in flight drain and the load then proceeds. A
-query packet that has started continues to its ``tlast``.
+result collector, and it leaves on ``res`` as back-pressure allows). While a
+load waits, query headers are refused, so the queries in flight drain and the
+load then proceeds. A query packet that has started continues to its
+``tlast``. A result held back by ``res_tready`` can keep its query in flight,
+so a load can wait for ``res_tready``, and the result consumer must not wait
+for a load.
 
 Malformed packets
 -----------------
 
 A query packet is consumed to its ``tlast`` in every case. A count over 256
-gives an error result with the count error bit. A listed index over 511 gives
-the index error bit. If ``tlast`` comes before the expected last beat, the
-packet ends there with the length error bit. If the expected last beat lacks
-``tlast``, the length error bit is set and the following beats are dropped up
-to and including the one with ``tlast``. Index and length errors can be set
-together. An error result carries the header's tag.
+gives an error result with the count error bit alone, whatever the packet's
+length and entries. A listed index over 511 gives the index error bit. If
+``tlast`` comes before the expected last beat, the packet ends there with the
+length error bit. If the expected last beat lacks ``tlast``, the length error
+bit is set and the following beats are dropped up to and including the one with
+``tlast``. Index and length errors can be set together. An error result carries
+the header's tag.
 
 A load packet with an index over 511 writes nothing. One whose ``tlast`` comes
 early writes the words received, and the rest of that descriptor keeps its old
@@ -364,8 +369,8 @@ because the rate is that of the matching service.
 
 A lane compares a candidate in 32 cycles when its reads do not wait for
 another tile. A query of ``n`` candidates that has its tile and the banks it
-reads to itself, with ``ABORT_EN`` low, therefore gives its result about
-``32n`` cycles after its packet has reached the tile. When several tiles read
+reads to itself, with ``ABORT_EN`` low, gives its result between ``32n`` and
+``32n + 80`` cycles after its last beat is accepted. When several tiles read
 one bank they are served in turn (see Ordering). An abandoned candidate stops
 reading, so with all eight tiles on one bank it takes at most 12 of the bank's
 reads, against 16 for a candidate that is compared in full.
@@ -407,22 +412,26 @@ outside an access.
      - RO
      - 0
      - ``[0]`` ``READY``: the core is out of reset and holds the current
-       configuration; ``[1]`` ``IDLE``: no query or load in progress
+       configuration; ``[1]`` ``IDLE``: no packet being received, no query
+       running and no result waiting to leave
    * - 0x010
      - ``RESULTS``
      - RO
      - 0
-     - result packets sent since the core's reset, modulo 2^32
+     - result packets sent since the core's reset, modulo 2^32, counted as
+       the result's last beat transfers
    * - 0x014
      - ``QUERY_ERRORS``
      - RO
      - 0
-     - error results sent since the core's reset, modulo 2^32
+     - error results sent since the core's reset, modulo 2^32, counted as
+       the result's last beat transfers
    * - 0x018
      - ``LOAD_ERRORS``
      - RO
      - 0
-     - malformed load packets since the core's reset, modulo 2^32
+     - malformed load packets since the core's reset, modulo 2^32, counted
+       at the packet's ``tlast`` beat
 
 An access to any other address, or a write to a read-only register, changes
 nothing and completes with ``apb_pslverr`` high and ``apb_prdata`` zero. Other
@@ -430,8 +439,10 @@ accesses complete with ``apb_pslverr`` low.
 
 ``STATUS``, ``RESULTS``, ``QUERY_ERRORS`` and ``LOAD_ERRORS`` are snapshots of
 core counters, refreshed continuously through a handshake between the clocks.
-A read can lag the core by up to 8 ``pclk`` cycles. Between snapshots the old
-value is read, never a mix of two.
+A read can lag the core by up to 8 ``pclk`` cycles. Until 8 ``pclk`` cycles
+after ``preset_n`` rises, a read of ``STATUS`` or a counter can return the
+snapshot taken as the APB reset began. Between snapshots the old value is
+read, never a mix of two.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -443,10 +454,9 @@ write, once after its own reset ends, and again whenever the core reports that
 it does not hold a configuration (after a core reset). The core accepts no
 query header until it has received the configuration since its last reset,
 and it stops accepting query headers within 4 ``clk`` cycles after
-``preset_n`` falls, until it has copied the default configuration after
-``preset_n`` rises. The APB side holds the default configuration on its bus
-from the start of its reset, so that copy can be made before the APB side's
-own reset has ended.
+``preset_n`` falls, until it has copied the default configuration, at most 4
+``pclk`` cycles after ``preset_n`` rises. The APB side holds the default
+configuration on its bus from the start of its reset.
 
 Resets
 ------
@@ -462,34 +472,40 @@ either reset is applied.
      - Minimum low time
      - Effect
    * - ``rst_n`` alone
-     - 16 ``clk`` cycles
+     - 24 ``clk`` cycles
      - Every query and load in progress is lost, with no result. A result
        packet partly sent is cut off after the beats already transferred.
-       The candidate store keeps its contents, except the descriptor of a
-       load cut off by the reset, which is undefined until it is loaded
-       again (words still on their way to the bank are dropped). The APB
-       registers keep their values, the APB side sends the configuration
-       again, and the counters read zero once the next snapshot arrives. The
-       through-bus is unaffected.
+       The first beat accepted on ``qry`` or ``ld`` after the reset is a
+       header. The candidate store keeps its contents, except the
+       descriptor of a load cut off by the reset. That descriptor, and the
+       descriptor of a load whose ``tlast`` beat was accepted fewer than 8
+       ``clk`` cycles before ``rst_n`` falls, is undefined until it is
+       loaded again. The APB registers keep their values, the APB side sends
+       the configuration again, and the counters read zero once the next
+       snapshot arrives. The through-bus is unaffected.
    * - ``preset_n`` alone
      - 4 ``pclk`` cycles
      - The APB registers return to their reset values, and ``apb_pready`` is
        low until 3 ``pclk`` cycles after ``preset_n`` rises. Queries and
        loads in progress complete. No query header is accepted from 4
        ``clk`` cycles after ``preset_n`` falls until the core has copied the
-       default configuration, which it does a few ``clk`` cycles after
-       ``preset_n`` rises. A query therefore always runs with the defaults
-       after an APB reset, however many ``CTRL`` writes came before it.
+       default configuration, at most 4 ``pclk`` cycles after ``preset_n``
+       rises. A query therefore always runs with the defaults after an APB
+       reset, however many ``CTRL`` writes came before it.
+       ``STATUS.READY`` can read either value until 12 ``pclk`` cycles after
+       ``preset_n`` rises.
    * - both together
      - both of the above
      - Both sides return to their reset state, and the core starts with the
        default configuration.
 
 While the core is in reset, ``qry_tready``, ``ld_tready`` and ``res_tvalid``
-are low. They stay low until the core's synchronized reset has ended, which is
-at most 4 ``clk`` cycles after ``rst_n`` rises. ``qry_tready`` then rises only
-once the configuration has arrived. No port accepts a transfer while the logic
-behind it is in reset.
+are low. They are low from 4 ``clk`` cycles after ``rst_n`` falls, and a beat
+transferred before then belongs to the packet that the reset cuts off. They
+stay low until the core's synchronized reset has ended, which is at most 4
+``clk`` cycles after ``rst_n`` rises. ``qry_tready`` then rises once the
+configuration has arrived, at most 4 ``pclk`` cycles after ``rst_n`` rises.
+No port accepts a transfer while the logic behind it is in reset.
 
 Through-bus
 -----------

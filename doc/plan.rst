@@ -3,8 +3,8 @@ Grus-FME design plan
 
 Grus-FME is an L2 feature-matching engine in ASAP7 at 800 MHz. Eight
 identical hardened match tiles sit in two columns of four on either side of a
-north-south spine. Each tile holds two distance lanes, its own bank of the
-candidate store and the SRAMs that feed its lanes. The spine holds the
+north-south spine. Each tile holds one distance lane, its own bank of the
+candidate store and the SRAMs that feed its lane. The spine holds the
 crossbar through which any lane reads any bank, the interface logic in a band
 along the north edge, and the image signal processor's through-bus. What is
 seen at the ports is in the interface specification; this page gives the
@@ -366,12 +366,12 @@ Floorplan
 ---------
 
 The outline is fixed at RTL freeze from the tile's synthesized area with
-its scan flops. A tile holds 3,799 um2 of cells, 6,203 um2 of macros and
-about 115 um2 of taps, so at 54% utilization its core is about 18,740 um2.
+its scan flops. A tile holds 3,762 um2 of cells, 6,203 um2 of macros and
+about 114 um2 of taps, so at 54% utilization its core is about 18,670 um2.
 The four bank SRAMs (16.72 x 84 um each, all pins on one side edge) stand in
 a row along the north edge with a 10 um channel in front of each pin edge,
-which takes about 107 um of the width, so the tile core is 120.53 um wide and
-155.52 um tall, and the tile 122.69 x 157.68 um with its 1.08 um margin.
+which takes about 107 um of the width, so the tile core is 120.312 um wide
+and 155.250 um tall, inside a 1.08 um margin.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +379,7 @@ which takes about 107 um of the width, so the tile core is 120.53 um wide and
    * - Item
      - Size
    * - tile
-     - 122.688 x 157.680 um, signal pins on the edge facing the spine (M4),
+     - 122.472 x 157.410 um, signal pins on the edge facing the spine (M4),
        supply pins on M6
    * - spine
      - 70 um
@@ -388,7 +388,7 @@ which takes about 107 um of the width, so the tile core is 120.53 um wide and
    * - north band
      - about 20 um across the die, for the interface logic and its pins
    * - die
-     - 329.562 x 690.930 um (227,706 um2), about twice as tall as wide
+     - 329.130 x 689.850 um (227,050 um2), about twice as tall as wide
    * - west tiles 0 to 3
      - R0, north to south
    * - east tiles 4 to 7
@@ -463,7 +463,7 @@ tile's sign-off runs the same bench with the tile under test as
 ``u_tile_0``.
 
 The reset rules of the requirements are covered by these runs. Every
-``rst_n`` pulse lasts the minimum of 16 ``clk`` cycles and every
+``rst_n`` pulse lasts the minimum of 24 ``clk`` cycles and every
 ``preset_n`` pulse the minimum of 4 ``pclk`` cycles, except for one long core
 reset in ``reset_core`` during which APB accesses run.
 

@@ -8,7 +8,7 @@ module fme_bank_latency_tb;
   localparam int SLOT = 37;
   localparam int QUERY_LIMIT = 3 * TILES * TILES;
   localparam int CYCLE_LIMIT = 200000;
-  localparam int CORE_RESET_MIN = 16;
+  localparam int CORE_RESET_MIN = 24;
   localparam int APB_RESET_MIN = 4;
 
   logic clk = 1'b0;

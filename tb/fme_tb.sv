@@ -55,7 +55,7 @@ module fme_tb;
   localparam logic [11:0] REG_LOAD_ERRORS = 12'h018;
 
   // minimum reset lengths
-  localparam int CORE_RESET_MIN = 16;
+  localparam int CORE_RESET_MIN = 24;
   localparam int APB_RESET_MIN = 4;
 
   // A counter read lags the core by up to 8 pclk cycles from its setup

@@ -5,7 +5,7 @@ module fme_xcheck_tb;
 
   import fme_pkg::*;
 
-  localparam integer CORE_RESET_MIN = 16;
+  localparam integer CORE_RESET_MIN = 24;
   localparam integer APB_RESET_MIN = 4;
   localparam integer RUN_CYCLES = 1200;
   localparam integer LOADS = 8;
