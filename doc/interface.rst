@@ -313,10 +313,10 @@ Ordering
    * - ``rst_n`` and an APB access
      - The access completes without wait states, and ``CTRL`` keeps what is
        written. The core receives ``CTRL`` after its reset. ``STATUS.READY``
-       reads 0 from 8 ``pclk`` cycles after ``rst_n`` falls until the core
-       holds the configuration again, at most 12 ``pclk`` cycles after
-       ``rst_n`` rises. The counters keep their last snapshot until the
-       first one after the reset, which reads zero.
+       reads 0 from 8 ``pclk`` cycles after ``rst_n`` falls until ``rst_n``
+       rises, can read either value for the next 12 ``pclk`` cycles, and
+       then reads 1. The counters keep their last snapshot until the first
+       one after the reset, which reads zero.
    * - ``preset_n`` and a load, a query or a result packet
      - The packet completes. A query header that was accepted before
        ``preset_n`` fell but not yet dispatched waits for the default

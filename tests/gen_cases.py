@@ -1054,8 +1054,8 @@ def reset_core():
 
     # APB accesses all through a long core reset: no wait states, CTRL keeps
     # what is written, STATUS.READY low once the snapshot lag has passed, and
-    # high again once the core holds the configuration; the counters keep
-    # their last snapshot until the reset ends
+    # high once the 12 pclk cycles after the reset have passed; the counters
+    # keep their last snapshot until the reset ends
     for value in (1, 0):
         case.apb_write(REG_CTRL, value, wait=False)
         case.apb_read(REG_CTRL, value, wait=False)
